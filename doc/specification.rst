@@ -1,0 +1,403 @@
+Baffin-DOA specification
+========================
+
+Baffin-DOA is the angle coprocessor of a 60 GHz radar SoC. For up to 96 range
+cells it keeps the upper-triangular square root R (8 x 8, real diagonal) of each
+cell's exponentially weighted spatial covariance, and updates it with every
+8-channel complex snapshot by a QR rank-one update built from complex Givens
+rotations. The host reads a cell's factor and a source count back on demand.
+The block runs at 117.6 MHz (8.5 ns) on IHP SG13G2 and takes one snapshot every
+10 cycles. The port-level behaviour is in the Baffin-DOA interface; this page
+fixes the arithmetic, the units, the schedule and the physical plan.
+
+Structure
+---------
+
+The 36 elements of R are folded onto four identical rotation tiles
+(``rot_tile``, instances ``u_tile0`` to ``u_tile3``). Tile k owns rows k and 7-k,
+nine elements in all. An update travels as a wave of residuals: row 0 in tile
+0, rows 1 to 3 eastward through tiles 1 to 3, then rows 4 to 7 westward through
+tiles 3 to 0. The top (``baffin_doa``) holds the snapshot receiver and its
+256x64 buffer, the cell scheduler and configuration, the snapshot feed into
+tile 0, four 512x64 factor memories (one per tile), the readout collector with
+its 256x64 buffer, the source-count unit and the result port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Name
+     - Meaning
+   * - ``clk``
+     - The only clock; 8.5 ns in mode ``func``, 40 ns in mode ``shift``
+   * - ``rst_n``
+     - Reset, active low; the top synchronizes its release and drives the
+       tiles' ``rst_n`` pins with the synchronized reset
+   * - ``MICRO_ROTATIONS`` (N)
+     - CORDIC micro-rotations per unit, in ``baffin_pkg``; 16
+   * - D
+     - Row delay: cycles between the start of row r and of row r+1
+   * - G
+     - Spacing in slots between two issues of one cell
+   * - R
+     - Spacing in slots between two readout issues, 5
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Snapshot sample, each part
+     - Q1.15
+     - signed 16 bit
+   * - CORDIC word
+     - Q7.13
+     - signed 20 bit, range -64 to 64
+   * - Compensated word
+     - Q7.16
+     - signed 23 bit, inside the compensation only
+   * - Stored diagonal
+     - UQ7.13
+     - unsigned 20 bit, saturated to 0 to 2^19-1
+   * - Stored off-diagonal, each part
+     - Q6.10
+     - signed 16 bit, range -32 to 32
+   * - Noise estimate
+     - UQ7.13
+     - unsigned 20 bit
+
+The diagonal of a cell fed a constant full-scale input settles at
+\|x\| / sqrt(1 - (1-2^-k)^2), about 2^((k-1)/2) \|x\|. At k = 10 and \|x\| = 1.41
+(both parts of a channel at full scale) that is 32, and the raw output of the
+second CORDIC unit is 1.647 x 32 = 52.7. The CORDIC word therefore keeps 13
+fraction bits, so that its range of 64 holds the raw value with margin. A
+stored off-diagonal element is never larger than the diagonal of its row by
+much, so its range of 32 holds it at the same input.
+
+All arithmetic below is on two's complement integers of the stated width. A
+result that leaves its width wraps. Inside the operating range (samples
+within Q1.15, k from 4 to 10, the input shift chosen so that 2^s times the
+largest sample amplitude stays below 1.41) no word wraps; the reference model
+checks this in its strict mode, which every generated test runs with.
+``>>>`` is an arithmetic shift right, which truncates toward minus infinity.
+
+Sample conversion
+-----------------
+
+The snapshot feed turns a sample part p (Q1.15) of a cell with input shift s
+into a CORDIC word:
+
+    w = clamp(floor(p x 2^s / 4), -2^19, 2^19 - 1)
+
+Operand stage
+-------------
+
+A word read from the factor memory is unpacked into CORDIC words. A diagonal
+d becomes d itself (it is at most 2^19 - 1). An off-diagonal part e becomes
+e x 8. On the cell's first update (the tag's first bit) every element reads as
+zero instead. Forgetting-factor scaling then gives each part r of the element
+
+    r' = r - (r >>> k)
+
+in 20 bits, with k the exponent of the update's tag.
+
+CORDIC units
+------------
+
+A unit has N stages, i = 0 to N-1. Stage i takes (a, b) and a direction bit
+and gives, in 20 bits,
+
+* direction 1: a' = a + (b >>> i), b' = b - (a >>> i)
+* direction 0: a' = a - (b >>> i), b' = b + (a >>> i)
+
+In vectoring, the direction of stage i is 1 when the b that enters stage i is
+zero or positive, and the stage stores it. In rotation, the stage uses the
+direction that it stored for the same row's boundary operation.
+
+Unit A works on the residual x (real part a, imaginary part b). For the
+boundary operation of a row it first applies the quadrant pre-rotation: when
+the real part is negative, both parts are negated (in 20 bits) and the row's
+pre-rotation bit is set. It then vectors. The internal operations of the row
+are negated when that bit is set, and rotated.
+
+Unit B and unit C follow unit A. For the boundary operation, unit B vectors
+(a, b) = (r', \|x\|), with r' the scaled diagonal and \|x\| the compensated
+magnitude from unit A, and unit C is idle. For an internal operation unit B
+rotates (real part of r', real part of unit A's compensated output) and unit C
+rotates (imaginary part of r', imaginary part of unit A's compensated output).
+
+Each unit keeps one set of stored directions for each of the two rows in flight
+in a tile (the A-block row and the B-block row).
+
+Gain compensation
+-----------------
+
+The CORDIC gain K = 1.6467602 is removed by a shift-add constant multiply. A
+word v (20 bit) is extended to u = v x 8 (23 bit) and
+
+    c(v) = (u >>> 1) + (u >>> 3) - (u >>> 6) - (u >>> 9) - (u >>> 13) - (u >>> 14) + (u >>> 16)
+
+in 23 bits. The constant 0.6072529 is 1/K within 2e-6. The compensated word
+goes on as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Output
+     - Conversion
+   * - Unit A, to units B and C
+     - c >>> 3 (20 bit)
+   * - Unit B (boundary), new diagonal
+     - clamp((c + 4) >>> 3, 0, 2^19 - 1)
+   * - Units B and C (internal), new element part
+     - clamp((c + 32) >>> 6, -2^15, 2^15 - 1)
+   * - Units B and C (internal), residual part to the next row
+     - c >>> 3 (20 bit)
+
+The rounding adds are done one bit wider than c so that they cannot wrap.
+The residual that a row sends on has the elements after its diagonal; the
+boundary operation's own b output is dropped.
+
+Data flow of one update
+-----------------------
+
+For row r (0 to 7), with residual x (x_r to x_7) from row r-1 (the snapshot for
+row 0):
+
+#. Boundary: x_r through unit A (pre-rotation, vectoring) gives \|x_r\|; unit B
+   vectors (r'_rr, \|x_r\|) and gives the new diagonal.
+#. Internal j = r+1 to 7: x_j through unit A gives x_j rotated by the boundary's
+   phase; units B and C rotate it against r'_rj and give the new r_rj and the
+   residual for row r+1.
+
+The residual of a row leaves the true residual times a common phase factor.
+Row r+1 removes that phase with its own boundary, so R is unchanged by it.
+
+Schedule
+--------
+
+One slot is 10 cycles. Each tile's factor memory holds five 64-bit words per
+cell at address 5 x cell + w, and is read and written on alternate cycles, so a
+slot holds exactly five reads and five writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 36
+
+   * - Tile
+     - A-block row
+     - B-block row
+     - Words A + B
+     - Cycles of A-block, B-block
+   * - 0
+     - 0 (8 elements)
+     - 7 (1 element)
+     - 4 + 1
+     - 8 (8 operations), 2 (1 operation, 1 idle)
+   * - 1
+     - 1 (7)
+     - 6 (2)
+     - 4 + 1
+     - 8 (7, 1 idle), 2 (2)
+   * - 2
+     - 2 (6)
+     - 5 (3)
+     - 3 + 2
+     - 6 (6), 4 (3, 1 idle)
+   * - 3
+     - 3 (5)
+     - 4 (4)
+     - 3 + 2
+     - 6 (5, 1 idle), 4 (4)
+
+Operations enter the engine one per cycle, boundary element first. Row r+1
+starts D cycles after row r, with D = 1 + L + 2: one cycle of element offset,
+the engine latency L, and the two registers of a crossing. The engine is
+padded so that D = 5 (mod 10). Then row k starts 5k cycles (mod 10) after row
+0, which puts tiles 0 and 2 and tiles 1 and 3 on the same frame phase. For the
+westward rows to land in each tile's B-block, residuals arriving from the east
+are delayed inside the tile by 0, 2, 0 and 1 cycles in tiles 0 to 3
+(``tile_index``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 46
+
+   * - N
+     - L
+     - D
+     - G
+     - Remark
+   * - 14
+     - 42
+     - 45
+     - 6
+     - padded from the minimum engine
+   * - 15
+     - 42
+     - 45
+     - 6
+     -
+   * - 16
+     - 42
+     - 45
+     - 6
+     - the chosen size
+   * - 17
+     - 52
+     - 55
+     - 7
+     -
+   * - 18
+     - 52
+     - 55
+     - 7
+     -
+
+A row's read-to-write-back time is about D + 6 cycles (first read 4 cycles
+before the first operation, last element's write-back on the write cycle after
+its result), so two issues of one cell must be G = (D + 15) / 10 slots apart,
+rounded down: 60 cycles at D = 45, against 51 needed by row 0 of tile 0.
+
+Tile ports and timing
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 50
+
+   * - Pin
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock; synchronized reset
+   * - ``tile_index``
+     - in
+     - 2
+     - Tile position 0 to 3, tied at the top
+   * - ``eastward_in_tag_valid``, ``eastward_in_tag``
+     - in
+     - 1, 16
+     - Row tag from the west
+   * - ``eastward_in_data_valid``, ``eastward_in_data``
+     - in
+     - 1, 40
+     - Residual element from the west
+   * - ``eastward_out_*``
+     - out
+     -
+     - The same, to the east
+   * - ``westward_in_*``
+     - in
+     -
+     - The same, from the east
+   * - ``westward_out_*``
+     - out
+     -
+     - The same, to the west
+   * - ``factor_request``
+     - out
+     - 1
+     - Memory access in this cycle
+   * - ``factor_write``
+     - out
+     - 1
+     - The access is a write
+   * - ``factor_readout``
+     - out
+     - 1
+     - The access is a readout read
+   * - ``factor_slot``, ``factor_word``
+     - out
+     - 4, 3
+     - Packet slot and word number of a readout read
+   * - ``factor_address``
+     - out
+     - 9
+     - Word address, 5 x cell + word
+   * - ``factor_write_data``
+     - out
+     - 64
+     - Word to write
+   * - ``factor_read_data``
+     - in
+     - 64
+     - Word read, from the capture register at the memory
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - Scan test
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Scan chains
+
+The residual data carries the real part in bits 19:0 and the imaginary part in
+bits 39:20. The tag carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 6:0
+     - cell
+   * - 9:7
+     - forgetting exponent minus 4
+   * - 13:10
+     - packet slot of a readout
+   * - 14
+     - first: the cell holds no factor (an update reads zeros; a readout
+       returns zeros)
+   * - 15
+     - readout: read the row's words instead of updating them
+
+Timing at the tile's pins, with cycle numbers common to the top and the tiles
+(every crossing is registered on both sides, so a pin holds a register's
+output):
+
+* A row's tag is on its input pins in cycle c, with ``tag_valid`` high for that
+  cycle alone. The row's elements follow in cycles c + 6 onwards, the diagonal
+  element first, one per cycle, with ``data_valid`` high. A readout wave has a
+  tag and no elements.
+* The tile drives the next row's tag on ``eastward_out`` in cycle c + D for its
+  A-block row, and on ``westward_out`` in cycle c + D + w for its B-block row,
+  with w its westward delay. The residual elements follow from 6 cycles after
+  the tag.
+* Tile 3's ``eastward_out`` is wired to its own ``westward_in``. Tile 0's
+  ``westward_out`` is left open.
+* The snapshot feed drives the tag of an issued wave on tile 0's
+  ``eastward_in`` in a cycle c with c mod 10 = 0, counted from the first cycle in
+  which the synchronized reset is released, and the eight samples as
+  elements 0 to 7 in cycles c + 6 to c + 13.
+* A memory access driven on the ``factor_*`` pins in cycle c reaches the
+  memory at the edge that ends cycle c. Its read word is on
+  ``factor_read_data`` in cycle c + 2. The tile issues a row's reads so that
+  each word reaches the engine's first stage within four edges of the edge
+  that read it.
+
+A readout wave makes the tile read all five of its words for the cell, with
+``factor_readout`` high, its slot from the tag and the word number 0 to 4, and
+write none. The top copies each word two cycles later into the readout buffer.
+
+Clock gating
+------------
+
+Every pipeline stage's registers sit behind a fine clock gate enabled by the
+stage's valid bit. Each datapath unit (each CORDIC unit, the operand stage,
+the compensation and write-back stages, the snapshot feed and the readout
+collector) also sits behind a coarse gate, open only while an operation is in
+flight in the unit. The gates are ``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper, with the test enable on ``test_mode``. An enable comes
+from a register through at most two gates, because the gate's own clock
+insertion comes off its setup time.
