@@ -194,7 +194,16 @@ dropped-packet counter (which stops at 65535) when:
   The open packet is then dropped, and the new beat starts a packet.
 
 A beat with ``snapshot_first`` low that arrives between packets is dropped with
-the rest of its packet, through its last beat, and counted once. After a reset
+the rest of its packet, through its last beat, and counted once. A snapshot
+header with ``snapshot_last`` set is a snapshot that ends early. When a header
+cuts an open packet, the cut packet is counted before the new packet is taken,
+so a readout request that cuts a packet reports that drop in its own header. A
+header that arrives while a bad packet is being discarded ends the discard
+without a second count.
+
+Only configuration writes check the register field, and only snapshots,
+readouts, clears and input-shift writes check the cell field. Value bits above
+a register's field and the reserved bits are ignored. After a reset
 the block drops beats until the first beat with ``snapshot_first`` high, and
 counts none of them. Dropped packets change no state but the counter.
 
@@ -225,7 +234,8 @@ Header beat:
      - Number of the eight diagonals above the noise estimate, 0 to 8
    * - 42:40
      - input shift
-     - The cell's input shift
+     - The cell's input shift, also for a cell without a factor (a clear keeps
+       the shift)
    * - 36
      - initialized
      - 1 if the cell holds a factor

@@ -104,7 +104,10 @@ zero instead. Forgetting-factor scaling then gives each part r of the element
 
     r' = r - (r >>> k)
 
-in 20 bits, with k the exponent of the update's tag.
+in 20 bits, with k the exponent of the update's tag. Because the shift
+truncates, a positive part below 2^k LSBs (0.125 at k = 10) no longer decays.
+The lower diagonals of a cell that sees a single source settle near that floor
+at k = 10, so a noise estimate below it counts them as sources.
 
 CORDIC units
 ------------
