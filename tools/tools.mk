@@ -1,0 +1,10 @@
+# Tool commands for the Baffin-DOA flow
+
+TOOL_THREADS := 8
+
+# synthesis: SYNTHESIZE top NAME files LIST libs {..} sdc FILE out NETLIST ..
+SYNTHESIZE = gatesyn tools/synth.tcl threads $(TOOL_THREADS)
+
+# place and route: PNR LOG SCRIPT runs one stage script and exits
+PNR = laypnr -exit -no_init -no_splash -threads $(TOOL_THREADS) -log
+
