@@ -15,21 +15,85 @@ sdc = ["constraints/rot_tile/func.sdc"]
 name = "shift"
 sdc = ["constraints/rot_tile/shift.sdc"]
 
-# every tile port in functional mode, from the top's budgets
+# Port budgets derived from the top: the Baffin-DOA specification, section Tile
+# port budgets, gives the derivation.
+# crossings between tiles
 [[timing.port]]
-name = "*"
+name = "eastward_*"
 modes = ["func"]
-input_ns = [0.0, 4.25]
-output_ns = [0.0, 4.25]
+input_ns = [-0.3, 6.8]
+output_ns = [0.3, 6.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# every tile port in scan shift
+[[timing.port]]
+name = "westward_*"
+modes = ["func"]
+input_ns = [-0.3, 6.8]
+output_ns = [0.3, 6.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# factor memory access, read word and readout fields
+[[timing.port]]
+name = "factor_read_data*"
+modes = ["func"]
+input_ns = [-0.3, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "factor_readout"
+modes = ["func"]
+output_ns = [0.3, 6.8]
+load_ff = 20
+
+[[timing.port]]
+name = "factor_slot*"
+modes = ["func"]
+output_ns = [0.3, 6.8]
+load_ff = 20
+
+[[timing.port]]
+name = "factor_word*"
+modes = ["func"]
+output_ns = [0.3, 6.8]
+load_ff = 20
+
+[[timing.port]]
+name = "factor_*"
+modes = ["func"]
+output_ns = [-0.3, 2.0]
+load_ff = 20
+
+# synchronized reset and tile position
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.3, 3.4]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "tile_index*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "sg13g2_buf_4"
+
+# every other port in functional mode: clock and scan
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.3, 4.25]
+output_ns = [0.3, 4.25]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every port in scan shift
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [-0.3, 10.0]
+output_ns = [0.3, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

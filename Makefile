@@ -1,0 +1,118 @@
+# Baffin-DOA build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+PYTHON ?= python3
+STAMP := $(PYTHON) flow/common/stamp.py
+
+include tools/tools.mk
+
+.PHONY: all FORCE rot_tile-synth rot_tile-floorplan rot_tile-place rot_tile-report \
+    rot_tile-check rot_tile-abstract rot_tile-clean
+
+all: rot_tile-place
+
+# Rotation tile
+
+include flow/rot_tile/config.mk
+
+# The settings are taken here, so that a later include that uses the same
+# names does not change what the tile's stages see.
+$(foreach name,$(TILE_SETTINGS),$(eval TILE_VALUE.$(name) := $($(name))))
+TILE_ENV := env STAGE_DIR=$(TILE_BUILD) FLOW_SDC=$(TILE_BUILD)/flow.sdc \
+    ABSTRACT_SDC=$(TILE_BUILD)/abstract.sdc \
+    $(foreach name,$(TILE_SETTINGS),$(name)='$(TILE_VALUE.$(name))')
+tile_settings = $(foreach name,$(1),--set '$(name)=$(TILE_VALUE.$(name))')
+tile_run = echo 'rot_tile: $(1)'; $(TILE_ENV) $(2) $(PNR) $(TILE_BUILD)/logs/$(1).log flow/rot_tile/$(3) > /dev/null \
+    || { tail -20 $(TILE_BUILD)/logs/$(1).log; exit 1; }
+
+TILE_COMMON := flow/common/stage.tcl $(TILE_BUILD)/flow.sdc
+
+rot_tile-synth: $(TILE_BUILD)/1_synth.v
+rot_tile-floorplan: $(TILE_BUILD)/4_power_grid.odb
+rot_tile-place: $(TILE_BUILD)/7_detail_place.odb $(TILE_BUILD)/reports/7_detail_place.summary.txt
+rot_tile-report: $(TILE_BUILD)/reports/7_detail_place.summary.txt
+rot_tile-abstract: $(TILE_BUILD)/abstract/rot_tile.lef $(TILE_BUILD)/abstract/rot_tile_fast.lib
+
+$(TILE_BUILD)/logs $(TILE_BUILD)/reports:
+	mkdir -p $@
+
+# The flow times functional mode with test_mode and scan_en free, so that the
+# shift paths get hold repair too. The views for the top leave the drivers out.
+$(TILE_BUILD)/flow.sdc: constraints/rot_tile/func.sdc | $(TILE_BUILD)/logs
+	grep -v '^set_case_analysis' $< > $@
+$(TILE_BUILD)/abstract.sdc: constraints/rot_tile/func.sdc | $(TILE_BUILD)/logs
+	grep -v '^set_driving_cell' $< > $@
+
+# synthesis
+$(TILE_BUILD)/rtl.f: FORCE | $(TILE_BUILD)/logs
+	@printf '%s\n' $(TILE_RTL) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TILE_BUILD)/1_synth.stamp: $(TILE_BUILD)/rtl.f FORCE
+	@$(STAMP) $@ --set 'SYNTH_DONT_USE=$(SYNTH_DONT_USE)' $(TILE_RTL) $< tools/synth.tcl \
+	    constraints/rot_tile/func.sdc $(TILE_VALUE.SLOW_LIB)
+
+$(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.stamp
+	@echo 'rot_tile: 1_synth'
+	@$(SYNTHESIZE) top rot_tile files $(TILE_BUILD)/rtl.f libs $(TILE_VALUE.SLOW_LIB) \
+	    lefs '$(TILE_VALUE.TECH_LEF) $(TILE_VALUE.CELL_LEF)' sdc constraints/rot_tile/func.sdc \
+	    dont_use '$(SYNTH_DONT_USE)' reports $(TILE_BUILD)/reports out $@ \
+	    > $(TILE_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/1_synth.log; exit 1; }
+	@grep -E 'FLOW-040|^cells|^registers|^area' $(TILE_BUILD)/logs/1_synth.log
+
+# Each layout stage reruns when the content of its script, settings or input
+# changes, not their dates. Arguments: stage, input stage, further inputs,
+# settings.
+define layout_stage
+$(TILE_BUILD)/$(1).stamp: $(TILE_BUILD)/$(2).odb $(TILE_COMMON) FORCE
+	@$(STAMP) $$@ $(call tile_settings,$(4) PNR_DONT_USE) flow/rot_tile/$(1).tcl \
+	    $(TILE_COMMON) $(TILE_BUILD)/$(2).def $(3)
+
+$(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).stamp | $(TILE_BUILD)/logs
+	@$$(call tile_run,$(1),,$(1).tcl)
+endef
+
+$(TILE_BUILD)/2_floorplan.stamp: $(TILE_BUILD)/1_synth.v $(TILE_COMMON) FORCE
+	@$(STAMP) $@ $(call tile_settings,CORE_UTILIZATION DIE_WIDTH DIE_WIDTH_MIN DIE_WIDTH_MAX \
+	    PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL SCAN_FLOPS SCAN_CHAINS PNR_DONT_USE) \
+	    flow/rot_tile/2_floorplan.tcl flow/rot_tile/floorplan.py $(TILE_COMMON) $< \
+	    $(TILE_VALUE.SRAM_LEF) $(TILE_VALUE.TECH_LEF)
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_floorplan.stamp | $(TILE_BUILD)/logs
+	@$(TILE_ENV) $(PYTHON) flow/rot_tile/floorplan.py $(TILE_BUILD)/1_synth.v \
+	    $(TILE_BUILD)/outline.tcl $(TILE_BUILD)/outline.json
+	@$(call tile_run,2_floorplan,,2_floorplan.tcl)
+
+$(eval $(call layout_stage,3_scan_swap,2_floorplan,flow/common/scan.tcl,SCAN_FLOPS))
+$(eval $(call layout_stage,4_power_grid,3_scan_swap,,RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET))
+$(eval $(call layout_stage,5_global_place,4_power_grid,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY))
+$(eval $(call layout_stage,6_scan_stitch,5_global_place,flow/common/scan.tcl,SCAN_CHAINS))
+$(eval $(call layout_stage,7_detail_place,6_scan_stitch,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+
+# reports of a stage
+$(TILE_BUILD)/reports/%.summary.txt: $(TILE_BUILD)/%.odb flow/rot_tile/report.tcl | $(TILE_BUILD)/reports
+	@$(call tile_run,report_$*,REPORT_STAGE=$*,report.tcl)
+	@head -4 $@
+
+rot_tile-check: $(TILE_BUILD)/7_detail_place.odb
+	$(PYTHON) flow/common/check_floorplan.py $(TILE_BUILD)/7_detail_place.def
+
+# Views for the top, from the placed tile until the routed one exists. Each
+# corner is written in a session of its own.
+TILE_ABSTRACT_STAGE ?= 7_detail_place
+
+$(TILE_BUILD)/abstract/rot_tile.lef $(TILE_BUILD)/abstract/rot_tile_slow.lib &: \
+        $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE).odb $(TILE_BUILD)/abstract.sdc flow/rot_tile/abstract.tcl
+	@$(call tile_run,abstract_slow,ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=slow,abstract.tcl)
+
+$(TILE_BUILD)/abstract/rot_tile_fast.lib: $(TILE_BUILD)/abstract/rot_tile_slow.lib
+	@$(call tile_run,abstract_fast,ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=fast,abstract.tcl)
+
+rot_tile-clean:
+	rm -rf $(TILE_BUILD)
+
+# Top level, whose rules plug into this file
+-include flow/baffin_doa/rules.mk

@@ -1,0 +1,10 @@
+# Rotation tile: flops to scan flops
+
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+
+load_stage 2_floorplan
+
+swap_scan_flops $::env(SCAN_FLOPS) scan_en
+
+save_stage 3_scan_swap

@@ -1,0 +1,24 @@
+# Rotation tile: LEF and timing view of a stage for the top
+
+set stage $::env(ABSTRACT_STAGE)
+set corner $::env(ABSTRACT_CORNER)
+set views $::env(STAGE_DIR)/abstract
+
+# Each corner is written in a session of its own, with only its own library
+# loaded, since a session with both gives the fast view slow clock-to-output
+# times.
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_liberty $::env([string toupper $corner]_LIB)
+read_db $::env(STAGE_DIR)/$stage.odb
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(RC_FILE)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+file mkdir $views
+write_timing_model -library_name rot_tile_$corner $views/rot_tile_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/rot_tile.lef
+}

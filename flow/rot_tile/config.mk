@@ -1,0 +1,50 @@
+# Rotation tile flow settings, by stage
+
+TILE_BUILD := build/rot_tile
+
+# kit
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# synthesis
+TILE_RTL ?= rtl/baffin_pkg.sv rtl/common/clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+# Scan flops come in by the swap after the floorplan, latches and tristates
+# are not wanted, and the delay cells are left to hold repair.
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* \
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dfrbp_2
+
+# floorplan
+CORE_UTILIZATION := 58
+DIE_WIDTH := 790.08
+DIE_WIDTH_MIN := 784.48
+DIE_WIDTH_MAX := 800.0
+PIN_LAYER_VERTICAL := Metal2
+PIN_LAYER_HORIZONTAL := Metal3
+
+# scan
+SCAN_FLOPS := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 \
+    sg13g2_dfrbp_2:sg13g2_sdfrbp_2 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+SCAN_CHAINS := 4
+
+# power grid
+RAIL_WIDTH := 0.44
+STRAP_WIDTH := 2.2
+STRAP_PITCH := 50.4
+STRAP_OFFSET := 12.6
+
+# placement
+MIN_ROUTING_LAYER := Metal1
+MAX_ROUTING_LAYER := Metal4
+PLACE_DENSITY := 0.68
+PNR_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dll* sg13g2_dlh* \
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2
+
+# what the stage scripts see
+TILE_SETTINGS := TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM_LEF RC_FILE \
+    CORE_UTILIZATION DIE_WIDTH DIE_WIDTH_MIN DIE_WIDTH_MAX PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL \
+    SCAN_FLOPS SCAN_CHAINS RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE
