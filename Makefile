@@ -116,3 +116,6 @@ rot_tile-clean:
 
 # Top level, whose rules plug into this file
 -include flow/baffin_doa/rules.mk
+
+# Continuous-integration checks
+include flow/ci.mk

@@ -1,0 +1,75 @@
+{
+  "top": "rot_tile",
+  "files": [
+    "rtl/baffin_pkg.sv",
+    "rtl/common/buffer_memory.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/factor_memory.sv",
+    "rtl/common/reset_synchronizer.sv",
+    "rtl/tile/cordic_stage.sv",
+    "rtl/tile/cordic_unit.sv",
+    "rtl/tile/gain_compensation.sv",
+    "rtl/tile/input_register.sv",
+    "rtl/tile/operand_stage.sv",
+    "rtl/tile/pipeline_delay.sv",
+    "rtl/tile/prerotation_stage.sv",
+    "rtl/tile/rot_tile.sv",
+    "rtl/tile/tile_sequencer.sv",
+    "rtl/tile/unit_clock.sv",
+    "rtl/tile/write_back.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "baffin_doa_tb",
+    "files": [
+      "rtl/top/baffin_doa.sv",
+      "rtl/top/cell_scheduler.sv",
+      "rtl/top/input_queue.sv",
+      "rtl/top/readout_collector.sv",
+      "rtl/top/result_port.sv",
+      "rtl/top/snapshot_feed.sv",
+      "rtl/top/snapshot_receiver.sv",
+      "tb/baffin_doa_port_checker.sv",
+      "tb/baffin_doa_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/baffin_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rot_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
