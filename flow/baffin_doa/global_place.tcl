@@ -1,0 +1,10 @@
+# baffin_doa global placement
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 2_floorplan
+set_thread_count $place_threads
+
+remove_buffers
+global_placement -density $place_density -timing_driven
+
+save_stage 3_global_place

@@ -1,0 +1,26 @@
+# Libraries and stage hand-over for the baffin_doa layout scripts
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set results $::env(STAGE_DIR)
+file mkdir $results
+set_thread_count $stage_threads
+
+proc read_libraries {} {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {name {sdc ""}} {
+  read_libraries
+  read_db $::results/$name.odb
+  read_sdc [expr {$sdc eq "" ? $::env(FLOW_SDC) : $sdc}]
+  source $::env(RC_FILE)
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}

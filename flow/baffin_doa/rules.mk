@@ -1,0 +1,96 @@
+# baffin_doa synthesis, floorplan and placement
+
+TOP_BUILD := build/baffin_doa
+TOP_FLOW := flow/baffin_doa
+TOP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Kit and macros
+TOP_TECH_LEF := $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+TOP_CELL_LEF := $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+TOP_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_MEMORY_LEFS := $(foreach memory,$(TOP_MEMORIES),$(TOP_KIT)/sg13g2_sram/lef/$(memory).lef)
+TOP_SLOW_LIBS := $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach memory,$(TOP_MEMORIES),$(TOP_KIT)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+TOP_RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# The tile's abstract comes from rot_tile-abstract. It is read where it lies and stamped by content, so that
+# the top's stages never start the tile's flow. Its Liberty view joins synthesis and timing once it exists.
+TOP_TILE_LEF ?= build/rot_tile/abstract/rot_tile.lef
+TOP_TILE_LIB ?= $(wildcard build/rot_tile/abstract/rot_tile_slow.lib)
+
+# Synthesis
+TOP_RTL := rtl/baffin_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/tile/rot_tile.sv
+TOP_SDC := constraints/baffin_doa/func.sdc
+TOP_SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* \
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dfrbp_2
+TOP_SYNTH_THREADS := 4
+
+# Stage environment
+TOP_STAGE_ENV = STAGE_DIR=$(TOP_BUILD) \
+    TECH_LEF=$(TOP_TECH_LEF) \
+    CELL_LEF=$(TOP_CELL_LEF) \
+    MACRO_LEFS="$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF)" \
+    SLOW_LIBS="$(TOP_SLOW_LIBS) $(TOP_TILE_LIB)" \
+    FLOW_SDC=$(TOP_BUILD)/flow.sdc \
+    SIGNOFF_SDC=$(TOP_SDC) \
+    RC_FILE=$(TOP_RC_FILE) \
+    NETLIST=$(TOP_BUILD)/1_synth.v \
+    PLAN_TCL=$(TOP_BUILD)/floorplan_plan.tcl
+
+TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(TOP_BUILD)/flow.sdc
+
+# One layout stage: log name, script
+top_stage = $(TOP_STAGE_ENV) $(PNR) $(TOP_BUILD)/logs/$(1).log $(TOP_FLOW)/$(2) > /dev/null \
+    || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+
+.PHONY: baffin_doa-synth baffin_doa-floorplan baffin_doa-place baffin_doa-check FORCE
+
+baffin_doa-synth: $(TOP_BUILD)/1_synth.v
+baffin_doa-floorplan: $(TOP_BUILD)/2_floorplan.odb
+baffin_doa-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/3_place_timing.txt
+baffin_doa-check: $(TOP_BUILD)/3_place.def $(TOP_BUILD)/1_synth.v
+	python3 $(TOP_FLOW)/check_floorplan.py --settings $(TOP_FLOW)/settings.tcl --netlist $(TOP_BUILD)/1_synth.v \
+	    --lef $(TOP_CELL_LEF) $(foreach lef,$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF),--lef $(lef)) $<
+
+$(TOP_BUILD)/logs:
+	mkdir -p $@ $(TOP_BUILD)/reports
+
+$(TOP_BUILD)/tile_views.stamp: FORCE | $(TOP_BUILD)/logs
+	@python3 flow/common/stamp.py $@ --set 'TOP_TILE_LEF=$(TOP_TILE_LEF)' --set 'TOP_TILE_LIB=$(TOP_TILE_LIB)' \
+	    $(wildcard $(TOP_TILE_LEF) $(TOP_TILE_LIB))
+
+# Layout repairs the test inputs only where no case analysis holds them, so the flow's constraints leave it out.
+# The shift paths then get their hold repair in the same runs.
+$(TOP_BUILD)/flow.sdc: $(TOP_SDC) | $(TOP_BUILD)/logs
+	grep -v '^set_case_analysis' $< > $@
+
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_BUILD)/tile_views.stamp
+	printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_BUILD)/1_synth_files.f
+	$(SYNTHESIZE) threads $(TOP_SYNTH_THREADS) top baffin_doa files $(TOP_BUILD)/1_synth_files.f \
+	    libs "$(strip $(TOP_SLOW_LIBS) $(TOP_TILE_LIB))" lefs "$(TOP_TECH_LEF) $(TOP_CELL_LEF)" \
+	    blackboxes rot_tile dont_use "$(TOP_SYNTH_DONT_USE)" sdc $(TOP_SDC) \
+	    reports $(TOP_BUILD)/reports out $@ > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
+
+$(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/tile_views.stamp $(TOP_FLOW)/floorplan.py \
+    $(TOP_FLOW)/settings.tcl
+	@test -f $(TOP_TILE_LEF) || { echo "$(TOP_TILE_LEF) is missing: make rot_tile-abstract first"; exit 1; }
+	python3 $(TOP_FLOW)/floorplan.py --settings $(TOP_FLOW)/settings.tcl --netlist $< \
+	    --lef $(TOP_CELL_LEF) $(foreach lef,$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF),--lef $(lef)) \
+	    --tcl $@ --json $(TOP_BUILD)/floorplan_plan.json
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan_plan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_swap.tcl \
+    $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+	$(call top_stage,2_floorplan,floorplan.tcl)
+
+$(TOP_BUILD)/3_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global_place.tcl $(TOP_COMMON)
+	$(call top_stage,3_global_place,global_place.tcl)
+
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_global_place.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON)
+	$(call top_stage,3_scan,scan_stitch.tcl)
+
+$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/detail_place.tcl $(TOP_COMMON)
+	$(call top_stage,3_place,detail_place.tcl)
+
+$(TOP_BUILD)/reports/3_place_timing.txt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/report.tcl $(TOP_COMMON) $(TOP_SDC)
+	$(call top_stage,3_place_timing,report.tcl)

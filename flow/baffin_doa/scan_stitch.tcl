@@ -1,0 +1,122 @@
+# Scan chains 16 to 19 of the top, stitched by location after global placement
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 3_global_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set band [expr {round(60.0 * $dbu)}]
+set twins [lmap pair $scan_flops { lindex [split $pair :] 1 }]
+
+# Serpentine order in bands of 60 um from the south, each band starting at the east where the chain ports are
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $twins} {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? $x : -$x}]
+    lappend flops [list $row $key $inst]
+  }
+}
+set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+set count [llength $flops]
+if {$count < [llength $scan_chains]} {
+  error "scan: only $count scan flops for [llength $scan_chains] chains"
+}
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    odb::dbNet_create $::block [$inst getName]_scan_q
+    $q connect [$::block findNet [$inst getName]_scan_q]
+  }
+  return [$q getNet]
+}
+
+set chains [llength $scan_chains]
+file mkdir $results/reports
+set listing [open $results/reports/scan_chains.txt w]
+foreach chain $scan_chains {
+  set index [lsearch $scan_chains $chain]
+  set first [expr {$index * $count / $chains}]
+  set last [expr {($index + 1) * $count / $chains - 1}]
+
+  # Chain input
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block scan_in_$chain]
+    $scan_in connect $previous
+  }
+
+  # Links
+  foreach entry [lrange $flops $first $last] {
+    set inst [lindex $entry 2]
+    set data [$inst findITerm SCD]
+    if {[$data getNet] ne "NULL"} {
+      $data disconnect
+    }
+    $data connect $previous
+    set previous [output_net $inst]
+    puts $listing "$chain [$inst getName]"
+  }
+
+  # Chain output, off its tie cell and through a buffer of its own
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {[$scan_out getNet] ne "NULL"} {
+    $scan_out disconnect
+  }
+  set port_net [odb::dbNet_create $block scan_out_chain_$chain]
+  $scan_out connect $port_net
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  $buffer setLocation {*}[[lindex $flops $last 2] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
+}
+close $listing
+
+# Walk each chain from its input port to its output port
+foreach chain $scan_chains {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_out\[$chain\]"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[$iterm getInst] getMaster]
+      if {$pin eq "SCD"} {
+        set next [[[$iterm getInst] findITerm Q] getNet]
+        incr length
+      } elseif {$pin eq "A" && [$master getName] eq "sg13g2_buf_2" && [string match scan_out_buffer_* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    if {$next eq "NULL" || $length > $count} {
+      error "scan: chain $chain breaks after $length flops"
+    }
+    set net $next
+  }
+  puts "scan: chain $chain runs through $length flops to its port"
+}
+
+# Tie cells left without loads
+foreach inst [$block getInsts] {
+  if {![string match *tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+    }
+  }
+  if {!$loads} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+global_connect
+save_stage 3_scan
