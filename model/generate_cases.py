@@ -368,8 +368,14 @@ def reset_after():
 def backpressure():
     rng = random.Random(1010)
     case = Case("backpressure")
-    round_robin(case, scenes_for(rng, 12), 5)
+    scenes = scenes_for(rng, 12)
+    round_robin(case, scenes, 5)
     for cell in list(range(12)) * 2:
+        case.readout(cell)
+
+    # more traffic behind the waiting readouts, so the input queue fills
+    round_robin(case, scenes, 8)
+    for cell in range(12):
         case.readout(cell)
     return case
 
