@@ -34,7 +34,7 @@ its 256x64 buffer, the source-count unit and the result port.
      - Reset, active low; the top synchronizes its release and drives the
        tiles' ``rst_n`` pins with the synchronized reset
    * - ``MICRO_ROTATIONS`` (N)
-     - CORDIC micro-rotations per unit, in ``baffin_pkg``; 16
+     - CORDIC micro-rotations per unit, in ``baffin_pkg``; 14 (see Sizing)
    * - D
      - Row delay: cycles between the start of row r and of row r+1
    * - G
@@ -241,7 +241,7 @@ are delayed inside the tile by 0, 2, 0 and 1 cycles in tiles 0 to 3
      - 42
      - 45
      - 6
-     - padded from the minimum engine
+     - the chosen size
    * - 15
      - 42
      - 45
@@ -251,7 +251,7 @@ are delayed inside the tile by 0, 2, 0 and 1 cycles in tiles 0 to 3
      - 42
      - 45
      - 6
-     - the chosen size
+     - the size of the plan
    * - 17
      - 52
      - 55

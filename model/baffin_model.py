@@ -1,5 +1,8 @@
 """Bit-exact reference model of Baffin-DOA at its snapshot and result ports."""
 
+import pathlib
+import re
+
 # Word formats
 WORD_BITS = 20
 FRACTION_BITS = 13
@@ -31,6 +34,20 @@ COUNTER_MAX = 0xFFFF
 DATA_MASK = (1 << 64) - 1
 
 
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "baffin_pkg.sv"
+
+
+def package_micro_rotations(package=PACKAGE):
+    """The engine size that the RTL is built with, so that both always agree."""
+    found = re.search(r"MICRO_ROTATIONS\s*=\s*(\d+)\s*;", package.read_text())
+    if not found:
+        raise ValueError(f"no MICRO_ROTATIONS in {package}")
+    return int(found.group(1))
+
+
+MICRO_ROTATIONS = package_micro_rotations()
+
+
 class WrapError(ArithmeticError):
     pass
 
@@ -47,7 +64,7 @@ def signed(value, bits):
 class Arithmetic:
     """The datapath of one rotation tile, one function per step."""
 
-    def __init__(self, micro_rotations=16, strict=True):
+    def __init__(self, micro_rotations=MICRO_ROTATIONS, strict=True):
         self.micro_rotations = micro_rotations
         self.strict = strict
 
@@ -239,7 +256,7 @@ class Cell:
 class BaffinModel:
     """Packets in, result beats out, in arrival order and without timing."""
 
-    def __init__(self, micro_rotations=16, strict=True):
+    def __init__(self, micro_rotations=MICRO_ROTATIONS, strict=True):
         self.arithmetic = Arithmetic(micro_rotations, strict)
         self.reset()
 

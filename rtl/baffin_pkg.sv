@@ -2,7 +2,7 @@
 package baffin_pkg;
 
   // CORDIC sizing
-  localparam int MICRO_ROTATIONS = 16;
+  localparam int MICRO_ROTATIONS = 14;
   localparam int WORD_BITS = 20;
   localparam int FRACTION_BITS = 13;
   localparam int GUARD_BITS = 3;

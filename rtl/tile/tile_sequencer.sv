@@ -48,6 +48,7 @@ module tile_sequencer
 );
 
   localparam int EXIT = ENGINE_LATENCY;
+  localparam int WRITE_TAP = EXIT - (ENGINE_LATENCY - 2 * MICRO_ROTATIONS - 10);
   localparam int CHAIN = EXIT + 3;
   localparam int OP_START = TAG_LEAD - 2;
   localparam int QUEUE = (ROW_DELAY + SLOT_CYCLES - 1) / SLOT_CYCLES;
@@ -78,6 +79,7 @@ module tile_sequencer
   logic [1:0]          read_number [2];
   logic [1:0]          op_start;
   logic [1:0]          tag_exit;
+  logic [1:0]          write_tag_load;
 
   for (genvar d = 0; d < 2; d++) begin : g_direction
     logic sequence_clk;
@@ -156,6 +158,7 @@ module tile_sequencer
 
     assign op_start[d] = tap[OP_START] && !context_q[d][TAG_READOUT_BIT];
     assign tag_exit[d] = tap[EXIT];
+    assign write_tag_load[d] = tap[WRITE_TAP];
 
     // Tags in flight, oldest first
     logic [QUEUE-1:0][TAG_BITS-1:0] queue;
@@ -222,27 +225,63 @@ module tile_sequencer
     .gated_clk(west_tag_clk)
   );
 
-  // The row's tag also gives the cell of its write-back
-  logic [FACTOR_ADDRESS_BITS-1:0] east_write_base_q;
-  logic [FACTOR_ADDRESS_BITS-1:0] west_write_base_q;
-
   always_ff @(posedge east_tag_clk or negedge rst_n) begin
     if (!rst_n) begin
-      eastward_out_tag  <= '0;
-      east_write_base_q <= '0;
+      eastward_out_tag <= '0;
     end else begin
-      eastward_out_tag  <= head[0];
-      east_write_base_q <= cell_base(head[0][TAG_CELL_LSB +: CELL_BITS]);
+      eastward_out_tag <= head[0];
     end
   end
 
   always_ff @(posedge west_tag_clk or negedge rst_n) begin
     if (!rst_n) begin
-      westward_out_tag  <= '0;
-      west_write_base_q <= '0;
+      westward_out_tag <= '0;
     end else begin
-      westward_out_tag  <= head[1];
-      west_write_base_q <= cell_base(head[1][TAG_CELL_LSB +: CELL_BITS]);
+      westward_out_tag <= head[1];
+    end
+  end
+
+  // The row's write-back starts before its tag leaves when the engine has
+  // fewer stages than the padded latency, so the cell of the write-back is
+  // taken from the queue head at its own tap.
+  logic east_write_clk;
+  logic west_write_clk;
+  logic [FACTOR_ADDRESS_BITS-1:0] east_write_base_q;
+  logic [FACTOR_ADDRESS_BITS-1:0] west_write_base_q;
+  logic east_write_readout_q;
+  logic west_write_readout_q;
+
+  clock_gate u_east_write_gate (
+    .clk      (clk),
+    .enable   (write_tag_load[0]),
+    .test_mode(test_mode),
+    .gated_clk(east_write_clk)
+  );
+
+  clock_gate u_west_write_gate (
+    .clk      (clk),
+    .enable   (write_tag_load[1]),
+    .test_mode(test_mode),
+    .gated_clk(west_write_clk)
+  );
+
+  always_ff @(posedge east_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_write_base_q    <= '0;
+      east_write_readout_q <= 1'b0;
+    end else begin
+      east_write_base_q    <= cell_base(head[0][TAG_CELL_LSB +: CELL_BITS]);
+      east_write_readout_q <= head[0][TAG_READOUT_BIT];
+    end
+  end
+
+  always_ff @(posedge west_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_write_base_q    <= '0;
+      west_write_readout_q <= 1'b0;
+    end else begin
+      west_write_base_q    <= cell_base(head[1][TAG_CELL_LSB +: CELL_BITS]);
+      west_write_readout_q <= head[1][TAG_READOUT_BIT];
     end
   end
 
@@ -389,7 +428,7 @@ module tile_sequencer
         else $error("factor read and write in one cycle");
       assert final (read_go != 2'b11)
         else $error("reads of both rows in one cycle");
-      assert final (!write_go || !(write_row ? westward_out_tag[TAG_READOUT_BIT] : eastward_out_tag[TAG_READOUT_BIT]))
+      assert final (!write_go || !(write_row ? west_write_readout_q : east_write_readout_q))
         else $error("write-back during a readout");
       assert final (!word_load_q || (op_valid_next && !op_half_next))
         else $error("factor word without its operation");
