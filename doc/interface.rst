@@ -319,7 +319,7 @@ Rate
 ----
 
 The block issues at most one update or readout every 10 cycles. An update of a
-cell issues at least G slots (G = 6 at 16 micro-rotations) after that cell's
+cell issues at least G slots (G = 6 at 14 to 16 micro-rotations) after that cell's
 previous update or readout, so with G or more cells interleaved the port takes
 one snapshot every 10 cycles. A readout issues at most once every 5 slots and
 only into a free packet slot. While the host holds ``result_ready`` low, the
