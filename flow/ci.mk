@@ -19,3 +19,11 @@ ci-tile-flow: rot_tile-check
 
 ci-early:
 	signoff run signoff/rot_tile.toml --early $(TILE_BUILD)/7_detail_place.def --out $(SIGNOFF_OUT)/early_rot_tile
+
+ci-tile-flow: baffin_doa-check
+
+ci-early: ci-early-top
+
+.PHONY: ci-early-top
+ci-early-top: $(TOP_BUILD)/1_synth.v
+	signoff run signoff/baffin_doa.toml --early $< --out $(SIGNOFF_OUT)/early_baffin_doa
