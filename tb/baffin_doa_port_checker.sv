@@ -1,0 +1,106 @@
+`timescale 1ns / 1ps
+// Port protocol rules of Baffin-DOA, checked on every edge
+module baffin_doa_port_checker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        snapshot_ready,
+  input  logic        result_valid,
+  input  logic        result_ready,
+  input  logic [63:0] result_data,
+  input  logic        result_last,
+  output int          error_count
+);
+
+  localparam int PACKET_BEATS = 21;
+  localparam int REPORT_LIMIT = 10;
+
+  int   reset_edges = 0;
+  bit   reset_done = 1'b0;
+  bit   beat_waiting = 1'b0;
+  bit   reset_since_wait = 1'b0;
+  logic [63:0] waiting_data = '0;
+  logic waiting_last = 1'b0;
+  int   packet_beat = 0;
+  longint edge_count = 0;
+
+  initial error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= REPORT_LIMIT)
+      $display("ERROR: edge %0d: %s", edge_count, message);
+  endfunction
+
+  // Outputs low in reset
+  always @(posedge clk or negedge clk) begin
+    if (rst_n === 1'b0 && (reset_done || reset_edges >= 2)) begin
+      if (snapshot_ready !== 1'b0)
+        fail($sformatf("snapshot_ready is %b while rst_n is low", snapshot_ready));
+      if (result_valid !== 1'b0)
+        fail($sformatf("result_valid is %b while rst_n is low", result_valid));
+    end
+  end
+
+  // A result packet cut by reset is discarded
+  always @(negedge rst_n) begin
+    beat_waiting = 1'b0;
+    reset_since_wait = 1'b1;
+    packet_beat = 0;
+  end
+
+  always @(posedge clk) begin
+    edge_count++;
+
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+      if (reset_edges >= 2)
+        reset_done = 1'b1;
+    end else begin
+      reset_edges = 0;
+    end
+
+    if (reset_done && rst_n === 1'b1) begin
+
+      // No X after reset
+      if ($isunknown(snapshot_ready))
+        fail("snapshot_ready is unknown");
+      if ($isunknown(result_valid))
+        fail("result_valid is unknown");
+      if ($isunknown(result_last))
+        fail("result_last is unknown");
+      if (result_valid === 1'b1 && $isunknown(result_data))
+        fail($sformatf("result_data has unknown bits while valid: %h", result_data));
+
+      // Waiting beat held
+      if (beat_waiting && !reset_since_wait) begin
+        if (result_valid !== 1'b1)
+          fail("result_valid dropped while a beat waited");
+        else if (result_data !== waiting_data || result_last !== waiting_last)
+          fail($sformatf("waiting result beat changed from %b %h to %b %h",
+                         waiting_last, waiting_data, result_last, result_data));
+      end
+      beat_waiting = (result_valid === 1'b1) && (result_ready !== 1'b1);
+      reset_since_wait = 1'b0;
+      waiting_data = result_data;
+      waiting_last = result_last;
+
+      // Packet framing
+      if (result_valid === 1'b1 && result_ready === 1'b1) begin
+        if (packet_beat == PACKET_BEATS - 1) begin
+          if (result_last !== 1'b1)
+            fail("result_last missing on beat 20 of a result packet");
+          packet_beat = 0;
+        end else begin
+          if (result_last === 1'b1) begin
+            fail($sformatf("result_last on beat %0d of a result packet", packet_beat));
+            packet_beat = 0;
+          end else begin
+            packet_beat++;
+          end
+        end
+      end
+
+    end
+  end
+
+endmodule
