@@ -404,3 +404,127 @@ flight in the unit. The gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with the test enable on ``test_mode``. An enable comes
 from a register through at most two gates, because the gate's own clock
 insertion comes off its setup time.
+
+Sizing
+------
+
+The number of micro-rotations sets most of the tile's size. We synthesized the
+complete tile at the slow corner with scan-ready registers kept as written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - N
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - 14
+     - 17,229
+     - 4,280
+     - 341,747
+   * - 15
+     - 17,800
+     - 4,371
+     - 351,705
+   * - 16
+     - 18,586
+     - 4,400
+     - 359,469
+
+Each stage of the three units costs about 600 cells. The plan's 16,000 cells
+per tile lies below the whole range, so we build the engine with 14
+micro-rotations, the nearest. D and G stay at 45 and 6, because the engine is
+padded to the same latency. The angle steps of the last stage (2^-13 rad) stay
+at the word's own resolution. About 1,500 cells of the tile are the factor
+elements that travel beside unit A, because a row's words are read 4 cycles
+before its first operation.
+
+Tile port budgets
+-----------------
+
+Every crossing between tiles is registered on both sides, so a tile spends only
+clock-to-output and one buffer at the launching end, and the pin-to-register
+wire and setup at the capturing end. Each tile keeps 1.7 ns at its own end and
+the top's channel gets 5.1 ns: input and output delays of 6.8 ns at the
+tile. An input may change 0.3 ns before the mean clock arrival, which covers
+the clock skew between two tiles, so the receiving tile pads its own hold for
+that and an output only has to stay steady until 0.3 ns after the mean clock
+arrival.
+
+A factor access reaches the memory at the edge that ends its cycle. The
+memory's clock leads the tile's registers by up to 0.3 ns, its setup at the
+slow corner is at most 0.6 ns for ``A_MEN`` and ``A_WEN`` (address and data
+have negative setup), and the top gates the select once on the way. With
+0.8 ns for the wire and margin, the ``factor_*`` outputs get an output delay of
+2.0 ns, which leaves the tile 6.25 ns from its clock to the pin. The memory's
+hold (0.41 ns at the fast corner, up to 1.05 ns at the slow one) less the lead
+is padded by the top in the feed band, where the memory's own tables are
+known. The read word comes from the capture register at the memory: about
+0.6 ns of clock-to-output, 0.9 ns of wire and buffering and 0.5 ns of margin
+give an input delay of 2.0 ns. The readout fields go to the collector's
+registers and are budgeted like crossings.
+
+The synchronized ``rst_n`` runs along all four tiles, so it gets 3.4 ns
+outside. ``tile_index`` is tied at the top and gets 0.5 ns. In scan shift every
+port gets a quarter of the 40 ns period.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with a margin of 15.12 um (four rows) round the
+core. The core is sized so that the top's synthesized cells and the outlines
+of the four tiles and six memories fill 52% of it. Each tile's outline is
+58% full with its synthesized scan netlist and is 790.08 um wide, 5.6 um wider
+than the 512x64 memory, so that every factor pin sits exactly under its memory
+pin with the memory centred above the tile. The tile's height follows from its
+area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Region, south to north
+     - Content
+   * - Tile row
+     - Tiles 0 to 3, west to east, 39.84 um apart, with strips of equal width
+       at both ends for the snapshot feed (west) and tile 3's loop (east)
+   * - Feed band, 83.16 um
+     - Memory wrappers, capture registers (within 50 um of the memory's
+       pins) and hold delay cells
+   * - Memory row
+     - The four factor memories, R0, each centred over its tile with its pins
+       facing down
+   * - Logic band
+     - Scheduler, configuration, collector, source count, result port
+   * - North edge
+     - Snapshot buffer (north-west) and readout buffer (north-east), R0, pins
+       facing down into the logic band
+
+The snapshot port and ``clk`` enter on the west edge (``clk`` at the height of
+the feed band), the result port leaves on the east edge near the readout
+buffer, and the test ports sit on the south edge. Tiles route Metal1 to Metal4
+and carry their supply on Metal4 straps. The top routes Metal1 to Metal5; its
+grid uses Metal5, TopMetal1 and TopMetal2, with Metal5 straps crossing the
+tiles' and memories' Metal4 supply pins. The static IR-drop limit of 3% per
+rail is shared as 1.5% inside a tile and 1.5% at the top.
+
+The layout's own figures (die, core, macro positions, utilization) are
+recorded with each run under runs/.
+
+Clocking
+--------
+
+The clock enters on the west edge at the height of the feed band. A placed
+trunk runs to a root at the die's centre, then splits in two and in four, to a
+tap at each tile column. Each tap drives its tile's ``clk`` pin directly, so the
+four tiles see equal trunk delay and the tile-to-tile skew at the residual
+crossings stays within 0.2 ns. Every other sink of the top hangs on a branch
+delayed to match the tile's internal insertion, which is read from the tile's
+Liberty view: the feed band's registers at each tap, each memory 0.2 to 0.3 ns
+earlier than its registers, and the logic band and buffers from the root.
+
+The insertion budget is stated before the 5% late derate: 2.1 ns from the
+clock port to a tile's ``clk`` pin and 2.0 ns inside the tile, which is
+4.31 ns derated against the limit of 4.6 ns. The flat skew limit over all flops
+and memory clock pins is 0.7 ns.

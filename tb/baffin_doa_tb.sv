@@ -22,12 +22,19 @@ module baffin_doa_tb;
 
   // Ports
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        snapshot_valid = 1'b0;
   logic        snapshot_ready;
   logic [63:0] snapshot_data = '0;
   logic        snapshot_first = 1'b0;
   logic        snapshot_last = 1'b0;
+
+  // The reset falls just after time zero, so that its asynchronous edge clears
+  // a random start state before the first clock edge
+  initial begin
+    #1;
+    rst_n = 1'b0;
+  end
   logic        result_valid;
   logic        result_ready = 1'b0;
   logic [63:0] result_data;

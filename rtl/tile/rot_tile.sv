@@ -503,15 +503,17 @@ module rot_tile
   end
 
   // Checks
-  always_comb begin
+  // Sampled at the clock, so that a random start state before the first
+  // reset edge is not judged
+  always @(posedge clk) begin
     if (rst_n) begin
-      assert final (!op_valid || (op_row ? west_data_valid_q[west_delay] : east_data_valid_q))
+      assert (!op_valid || (op_row ? west_data_valid_q[west_delay] : east_data_valid_q))
         else $error("operation without its residual element");
-      assert final (!(east_data_valid_q && west_data_valid_q[west_delay]))
+      assert (!(east_data_valid_q && west_data_valid_q[west_delay]))
         else $error("residual elements of both rows in one cycle");
-      assert final (factor_valid == sample_valid)
+      assert (factor_valid == sample_valid)
         else $error("scaled element out of step with unit A");
-      assert final (imaginary_valid == (real_valid && !real_boundary))
+      assert (imaginary_valid == (real_valid && !real_boundary))
         else $error("unit C out of step with unit B");
     end
   end

@@ -418,21 +418,23 @@ module tile_sequencer
     endcase
   end
 
-  always_comb begin
+  // Sampled at the clock, so that a random start state before the first
+  // reset edge is not judged
+  always @(posedge clk) begin
     if (rst_n) begin
-      assert final (!tag_valid[0] || phase_q == east_phase)
+      assert (!tag_valid[0] || phase_q == east_phase)
         else $error("row tag from the west off its frame phase");
-      assert final (!tag_valid[1] || phase_q == west_phase)
+      assert (!tag_valid[1] || phase_q == west_phase)
         else $error("row tag from the east off its frame phase");
-      assert final (!((read_go != '0) && write_go))
+      assert (!((read_go != '0) && write_go))
         else $error("factor read and write in one cycle");
-      assert final (read_go != 2'b11)
+      assert (read_go != 2'b11)
         else $error("reads of both rows in one cycle");
-      assert final (!write_go || !(write_row ? west_write_readout_q : east_write_readout_q))
+      assert (!write_go || !(write_row ? west_write_readout_q : east_write_readout_q))
         else $error("write-back during a readout");
-      assert final (!word_load_q || (op_valid_next && !op_half_next))
+      assert (!word_load_q || (op_valid_next && !op_half_next))
         else $error("factor word without its operation");
-      assert final (!(op_valid_next && !op_half_next && !op_first_next) || word_load_q)
+      assert (!(op_valid_next && !op_half_next && !op_first_next) || word_load_q)
         else $error("operation without its factor word");
     end
   end
