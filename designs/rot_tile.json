@@ -56,7 +56,10 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/baffin_model.py",
-  "macros": [],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",

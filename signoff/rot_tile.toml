@@ -7,6 +7,13 @@ synth = "build/rot_tile/1_synth.v"
 def = "build/rot_tile/6_final.def"
 gds = "build/rot_tile/6_final.gds"
 
+# The top's memories, which the top's bench needs to run the tile
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rot_tile/func.sdc"]
@@ -21,7 +28,7 @@ sdc = ["constraints/rot_tile/shift.sdc"]
 [[timing.port]]
 name = "eastward_*"
 modes = ["func"]
-input_ns = [-0.3, 6.8]
+input_ns = [-0.3, 4.25]
 output_ns = [0.3, 6.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -29,7 +36,7 @@ load_ff = 20
 [[timing.port]]
 name = "westward_*"
 modes = ["func"]
-input_ns = [-0.3, 6.8]
+input_ns = [-0.3, 4.25]
 output_ns = [0.3, 6.8]
 driver = "sg13g2_buf_4"
 load_ff = 20

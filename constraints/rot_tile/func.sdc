@@ -26,13 +26,15 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Crossings between tiles are registered on both sides. Each tile keeps 1.7 ns
-# at its own end and the top's wire gets the rest of the period. An input may
-# change 0.3 ns before the mean clock arrival, and the receiving tile pads its
-# own hold for that, so an output only has to hold until 0.3 ns before it.
+# Crossings between tiles are registered on both sides. The launching tile
+# keeps 1.7 ns from its clock to the pin. The capturing tile gets half the
+# period after its pin, because it must also pad the hold of an input that
+# may change 0.3 ns before the mean clock arrival, and a delay cell that holds
+# that at the fast corner is 2.6 times slower at the slow one. The channel
+# between two tiles is under 40 um and takes the remaining 2.05 ns with room.
 set crossing_in [get_ports {eastward_in_* westward_in_*}]
 set crossing_out [get_ports {eastward_out_* westward_out_*}]
-set_input_delay {*}$outside -max [expr {$period - 1.7}] $crossing_in
+set_input_delay {*}$outside -max [expr {$period / 2}] $crossing_in
 set_input_delay {*}$outside -min -0.3 $crossing_in
 set_output_delay {*}$outside -max [expr {$period - 1.7}] $crossing_out
 set_output_delay {*}$outside -min 0.3 $crossing_out

@@ -51,7 +51,7 @@ module baffin_doa
   logic [3:0][63:0]                     factor_write_data;
   logic [3:0][63:0]                     factor_read_data;
 
-  for (genvar t = 0; t < 4; t++) begin : g_tile
+  for (genvar t = 0; t < 4; t++) begin : g_column
     if (t == 3) begin : g_turn
       assign west_in_tag_valid[t]  = east_tag_valid[4];
       assign west_in_tag[t]        = east_tag[4];
@@ -64,40 +64,6 @@ module baffin_doa
       assign west_in_data[t]       = west_out_data[t+1];
     end
 
-    rot_tile u_tile (
-      .clk                    (clk),
-      .rst_n                  (rst_sync_n),
-      .tile_index             (2'(t)),
-      .eastward_in_tag_valid  (east_tag_valid[t]),
-      .eastward_in_tag        (east_tag[t]),
-      .eastward_in_data_valid (east_data_valid[t]),
-      .eastward_in_data       (east_data[t]),
-      .eastward_out_tag_valid (east_tag_valid[t+1]),
-      .eastward_out_tag       (east_tag[t+1]),
-      .eastward_out_data_valid(east_data_valid[t+1]),
-      .eastward_out_data      (east_data[t+1]),
-      .westward_in_tag_valid  (west_in_tag_valid[t]),
-      .westward_in_tag        (west_in_tag[t]),
-      .westward_in_data_valid (west_in_data_valid[t]),
-      .westward_in_data       (west_in_data[t]),
-      .westward_out_tag_valid (west_out_tag_valid[t]),
-      .westward_out_tag       (west_out_tag[t]),
-      .westward_out_data_valid(west_out_data_valid[t]),
-      .westward_out_data      (west_out_data[t]),
-      .factor_request         (factor_request[t]),
-      .factor_write           (factor_write[t]),
-      .factor_readout         (factor_readout[t]),
-      .factor_slot            (factor_slot[t]),
-      .factor_word            (factor_word[t]),
-      .factor_address         (factor_address[t]),
-      .factor_write_data      (factor_write_data[t]),
-      .factor_read_data       (factor_read_data[t]),
-      .test_mode              (test_mode),
-      .scan_en                (scan_en),
-      .scan_in                (scan_in[4*t+3:4*t]),
-      .scan_out               (scan_out[4*t+3:4*t])
-    );
-
     factor_memory u_factor_memory (
       .clk       (clk),
       .test_mode (test_mode),
@@ -108,6 +74,143 @@ module baffin_doa
       .read_data (factor_read_data[t])
     );
   end
+
+  // Tiles
+  rot_tile u_tile0 (
+    .clk                    (clk),
+    .rst_n                  (rst_sync_n),
+    .tile_index             (2'd0),
+    .eastward_in_tag_valid  (east_tag_valid[0]),
+    .eastward_in_tag        (east_tag[0]),
+    .eastward_in_data_valid (east_data_valid[0]),
+    .eastward_in_data       (east_data[0]),
+    .eastward_out_tag_valid (east_tag_valid[1]),
+    .eastward_out_tag       (east_tag[1]),
+    .eastward_out_data_valid(east_data_valid[1]),
+    .eastward_out_data      (east_data[1]),
+    .westward_in_tag_valid  (west_in_tag_valid[0]),
+    .westward_in_tag        (west_in_tag[0]),
+    .westward_in_data_valid (west_in_data_valid[0]),
+    .westward_in_data       (west_in_data[0]),
+    .westward_out_tag_valid (west_out_tag_valid[0]),
+    .westward_out_tag       (west_out_tag[0]),
+    .westward_out_data_valid(west_out_data_valid[0]),
+    .westward_out_data      (west_out_data[0]),
+    .factor_request         (factor_request[0]),
+    .factor_write           (factor_write[0]),
+    .factor_readout         (factor_readout[0]),
+    .factor_slot            (factor_slot[0]),
+    .factor_word            (factor_word[0]),
+    .factor_address         (factor_address[0]),
+    .factor_write_data      (factor_write_data[0]),
+    .factor_read_data       (factor_read_data[0]),
+    .test_mode              (test_mode),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[3:0]),
+    .scan_out               (scan_out[3:0])
+  );
+
+  rot_tile u_tile1 (
+    .clk                    (clk),
+    .rst_n                  (rst_sync_n),
+    .tile_index             (2'd1),
+    .eastward_in_tag_valid  (east_tag_valid[1]),
+    .eastward_in_tag        (east_tag[1]),
+    .eastward_in_data_valid (east_data_valid[1]),
+    .eastward_in_data       (east_data[1]),
+    .eastward_out_tag_valid (east_tag_valid[2]),
+    .eastward_out_tag       (east_tag[2]),
+    .eastward_out_data_valid(east_data_valid[2]),
+    .eastward_out_data      (east_data[2]),
+    .westward_in_tag_valid  (west_in_tag_valid[1]),
+    .westward_in_tag        (west_in_tag[1]),
+    .westward_in_data_valid (west_in_data_valid[1]),
+    .westward_in_data       (west_in_data[1]),
+    .westward_out_tag_valid (west_out_tag_valid[1]),
+    .westward_out_tag       (west_out_tag[1]),
+    .westward_out_data_valid(west_out_data_valid[1]),
+    .westward_out_data      (west_out_data[1]),
+    .factor_request         (factor_request[1]),
+    .factor_write           (factor_write[1]),
+    .factor_readout         (factor_readout[1]),
+    .factor_slot            (factor_slot[1]),
+    .factor_word            (factor_word[1]),
+    .factor_address         (factor_address[1]),
+    .factor_write_data      (factor_write_data[1]),
+    .factor_read_data       (factor_read_data[1]),
+    .test_mode              (test_mode),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[7:4]),
+    .scan_out               (scan_out[7:4])
+  );
+
+  rot_tile u_tile2 (
+    .clk                    (clk),
+    .rst_n                  (rst_sync_n),
+    .tile_index             (2'd2),
+    .eastward_in_tag_valid  (east_tag_valid[2]),
+    .eastward_in_tag        (east_tag[2]),
+    .eastward_in_data_valid (east_data_valid[2]),
+    .eastward_in_data       (east_data[2]),
+    .eastward_out_tag_valid (east_tag_valid[3]),
+    .eastward_out_tag       (east_tag[3]),
+    .eastward_out_data_valid(east_data_valid[3]),
+    .eastward_out_data      (east_data[3]),
+    .westward_in_tag_valid  (west_in_tag_valid[2]),
+    .westward_in_tag        (west_in_tag[2]),
+    .westward_in_data_valid (west_in_data_valid[2]),
+    .westward_in_data       (west_in_data[2]),
+    .westward_out_tag_valid (west_out_tag_valid[2]),
+    .westward_out_tag       (west_out_tag[2]),
+    .westward_out_data_valid(west_out_data_valid[2]),
+    .westward_out_data      (west_out_data[2]),
+    .factor_request         (factor_request[2]),
+    .factor_write           (factor_write[2]),
+    .factor_readout         (factor_readout[2]),
+    .factor_slot            (factor_slot[2]),
+    .factor_word            (factor_word[2]),
+    .factor_address         (factor_address[2]),
+    .factor_write_data      (factor_write_data[2]),
+    .factor_read_data       (factor_read_data[2]),
+    .test_mode              (test_mode),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[11:8]),
+    .scan_out               (scan_out[11:8])
+  );
+
+  rot_tile u_tile3 (
+    .clk                    (clk),
+    .rst_n                  (rst_sync_n),
+    .tile_index             (2'd3),
+    .eastward_in_tag_valid  (east_tag_valid[3]),
+    .eastward_in_tag        (east_tag[3]),
+    .eastward_in_data_valid (east_data_valid[3]),
+    .eastward_in_data       (east_data[3]),
+    .eastward_out_tag_valid (east_tag_valid[4]),
+    .eastward_out_tag       (east_tag[4]),
+    .eastward_out_data_valid(east_data_valid[4]),
+    .eastward_out_data      (east_data[4]),
+    .westward_in_tag_valid  (west_in_tag_valid[3]),
+    .westward_in_tag        (west_in_tag[3]),
+    .westward_in_data_valid (west_in_data_valid[3]),
+    .westward_in_data       (west_in_data[3]),
+    .westward_out_tag_valid (west_out_tag_valid[3]),
+    .westward_out_tag       (west_out_tag[3]),
+    .westward_out_data_valid(west_out_data_valid[3]),
+    .westward_out_data      (west_out_data[3]),
+    .factor_request         (factor_request[3]),
+    .factor_write           (factor_write[3]),
+    .factor_readout         (factor_readout[3]),
+    .factor_slot            (factor_slot[3]),
+    .factor_word            (factor_word[3]),
+    .factor_address         (factor_address[3]),
+    .factor_write_data      (factor_write_data[3]),
+    .factor_read_data       (factor_read_data[3]),
+    .test_mode              (test_mode),
+    .scan_en                (scan_en),
+    .scan_in                (scan_in[15:12]),
+    .scan_out               (scan_out[15:12])
+  );
 
   // The top's own chains are stitched after synthesis
   assign scan_out[19:16] = 4'b0000;
