@@ -10,7 +10,8 @@ STAMP := $(PYTHON) flow/common/stamp.py
 include tools/tools.mk
 
 .PHONY: all FORCE rot_tile-synth rot_tile-floorplan rot_tile-place rot_tile-report \
-    rot_tile-check rot_tile-abstract rot_tile-clean
+    rot_tile-check rot_tile-abstract rot_tile-clean \
+    rot_tile-cts rot_tile-global-route rot_tile-route rot_tile-final rot_tile-views rot_tile-signoff
 
 all: rot_tile-place
 
@@ -34,15 +35,21 @@ rot_tile-synth: $(TILE_BUILD)/1_synth.v
 rot_tile-floorplan: $(TILE_BUILD)/4_power_grid.odb
 rot_tile-place: $(TILE_BUILD)/7_detail_place.odb $(TILE_BUILD)/reports/7_detail_place.summary.txt
 rot_tile-report: $(TILE_BUILD)/reports/7_detail_place.summary.txt
-rot_tile-abstract: $(TILE_BUILD)/abstract/rot_tile.lef $(TILE_BUILD)/abstract/rot_tile_fast.lib
+rot_tile-cts: $(TILE_BUILD)/8_cts.odb $(TILE_BUILD)/reports/8_cts.summary.txt
+rot_tile-global-route: $(TILE_BUILD)/9_global_route.odb $(TILE_BUILD)/reports/9_global_route.summary.txt
+rot_tile-route: $(TILE_BUILD)/11_antenna.odb $(TILE_BUILD)/reports/11_antenna.summary.txt
+rot_tile-final: $(TILE_BUILD)/12_final.odb $(TILE_BUILD)/6_final.gds
+rot_tile-abstract: rot_tile-views
 
 $(TILE_BUILD)/logs $(TILE_BUILD)/reports:
 	mkdir -p $@
 
 # The flow times functional mode with test_mode and scan_en free, so that the
-# shift paths get hold repair too. The views for the top leave the drivers out.
-$(TILE_BUILD)/flow.sdc: constraints/rot_tile/func.sdc | $(TILE_BUILD)/logs
+# shift paths get hold repair too, and with the shift mode's earlier inputs.
+# The views for the top leave the drivers out.
+$(TILE_BUILD)/flow.sdc: constraints/rot_tile/func.sdc flow/rot_tile/shift_hold.sdc | $(TILE_BUILD)/logs
 	grep -v '^set_case_analysis' $< > $@
+	cat flow/rot_tile/shift_hold.sdc >> $@
 $(TILE_BUILD)/abstract.sdc: constraints/rot_tile/func.sdc | $(TILE_BUILD)/logs
 	grep -v '^set_driving_cell' $< > $@
 
@@ -91,25 +98,53 @@ $(eval $(call layout_stage,4_power_grid,3_scan_swap,,RAIL_WIDTH STRAP_WIDTH STRA
 $(eval $(call layout_stage,5_global_place,4_power_grid,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY))
 $(eval $(call layout_stage,6_scan_stitch,5_global_place,flow/common/scan.tcl,SCAN_CHAINS))
 $(eval $(call layout_stage,7_detail_place,6_scan_stitch,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call layout_stage,8_cts,7_detail_place,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call layout_stage,9_global_route,8_cts,flow/rot_tile/routing_layers.tcl,MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_OPTIONS))
+$(eval $(call layout_stage,10_detail_route,9_global_route,flow/rot_tile/routing_layers.tcl,MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS))
+$(eval $(call layout_stage,11_antenna,10_detail_route,flow/rot_tile/routing_layers.tcl,MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN))
+$(eval $(call layout_stage,12_final,11_antenna,,FILL_CELLS))
+
+# The GDS takes the cells' own layouts in place of their LEF views.
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/12_final.odb flow/common/def2gds.py
+	@echo 'rot_tile: 6_final.gds'
+	@$(PYTHON) flow/common/def2gds.py --def $(TILE_BUILD)/6_final.def --top rot_tile \
+	    --lef $(TILE_VALUE.TECH_LEF) --lef $(TILE_VALUE.CELL_LEF) --map $(TILE_VALUE.LAYER_MAP) \
+	    --gds $(TILE_VALUE.CELL_GDS) --gds $(TILE_VALUE.SRAM_GDS) --out $@ \
+	    > $(TILE_BUILD)/logs/6_final_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_final_gds.log; exit 1; }
 
 # reports of a stage
-$(TILE_BUILD)/reports/%.summary.txt: $(TILE_BUILD)/%.odb flow/rot_tile/report.tcl | $(TILE_BUILD)/reports
+$(TILE_BUILD)/reports/%.summary.txt: $(TILE_BUILD)/%.odb flow/rot_tile/report.tcl flow/rot_tile/routing_layers.tcl | $(TILE_BUILD)/reports
 	@$(call tile_run,report_$*,REPORT_STAGE=$*,report.tcl)
 	@head -4 $@
 
 rot_tile-check: $(TILE_BUILD)/7_detail_place.odb
 	$(PYTHON) flow/common/check_floorplan.py $(TILE_BUILD)/7_detail_place.def
 
-# Views for the top, from the placed tile until the routed one exists. Each
-# corner is written in a session of its own.
-TILE_ABSTRACT_STAGE ?= 7_detail_place
+# Views for the top, from the routed tile. Each corner is written in a
+# session of its own.
+TILE_ABSTRACT_STAGE ?= 12_final
 
-$(TILE_BUILD)/abstract/rot_tile.lef $(TILE_BUILD)/abstract/rot_tile_slow.lib &: \
+$(TILE_BUILD)/views/rot_tile.lef $(TILE_BUILD)/views/rot_tile_slow.lib &: \
         $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE).odb $(TILE_BUILD)/abstract.sdc flow/rot_tile/abstract.tcl
 	@$(call tile_run,abstract_slow,ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=slow,abstract.tcl)
 
-$(TILE_BUILD)/abstract/rot_tile_fast.lib: $(TILE_BUILD)/abstract/rot_tile_slow.lib
+$(TILE_BUILD)/views/rot_tile_typical.lib: $(TILE_BUILD)/views/rot_tile_slow.lib
+	@$(call tile_run,abstract_typical,ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=typical,abstract.tcl)
+
+$(TILE_BUILD)/views/rot_tile_fast.lib: $(TILE_BUILD)/views/rot_tile_typical.lib
 	@$(call tile_run,abstract_fast,ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=fast,abstract.tcl)
+
+rot_tile-views: $(TILE_BUILD)/views/rot_tile.lef $(TILE_BUILD)/views/rot_tile_slow.lib \
+    $(TILE_BUILD)/views/rot_tile_typical.lib $(TILE_BUILD)/views/rot_tile_fast.lib
+
+# sign-off of the routed tile, in a folder of its own
+SIGNOFF_JOBS ?= 8
+rot_tile-signoff: $(TILE_BUILD)/6_final.gds
+	signoff run signoff/rot_tile.toml --out $(TILE_BUILD)/signoff -j $(SIGNOFF_JOBS)
 
 rot_tile-clean:
 	rm -rf $(TILE_BUILD)

@@ -7,8 +7,10 @@ TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FAST_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # synthesis
 TILE_RTL ?= rtl/baffin_pkg.sv rtl/common/clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
@@ -43,8 +45,33 @@ PLACE_DENSITY := 0.68
 PNR_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dll* sg13g2_dlh* \
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2
 
+# clock tree
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_MAX_SKEW := 0.15
+
+# repair
+SETUP_MARGIN := 0.05
+HOLD_MARGIN := 0.02
+HOLD_REPAIR_OPTIONS :=
+
+# routing
+MIN_CLOCK_LAYER := Metal2
+LAYER_ADJUSTMENTS := Metal1 0.5 Metal2 0.65 Metal3 0.15 Metal4 0.15
+DIODE_CELL := sg13g2_antennanp
+ANTENNA_MARGIN := 10
+
+# final
+FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
 # what the stage scripts see
-TILE_SETTINGS := TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM_LEF RC_FILE \
+TILE_SETTINGS := TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM_LEF RC_FILE RCX_RULES \
     CORE_UTILIZATION DIE_WIDTH DIE_WIDTH_MIN DIE_WIDTH_MAX PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL \
     SCAN_FLOPS SCAN_CHAINS RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET \
-    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE \
+    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN \
+    HOLD_REPAIR_OPTIONS MIN_CLOCK_LAYER LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
+    FILL_CELLS TYP_LIB CELL_GDS SRAM_GDS LAYER_MAP
