@@ -55,6 +55,7 @@
       "+test=idle",
       "+test=spacing",
       "+test=readouts",
+      "+test=cells",
       "+test=errors +seed=1",
       "+test=arithmetic",
       "+test=reset",

@@ -141,6 +141,29 @@ def idle():
     return case
 
 
+def cells():
+    # Updating only the cells of one parity and reading out all 96 shows a
+    # cell that takes another's state through one wrong bit of its number.
+    rng = random.Random(1011)
+    case = Case("cells")
+    scenes = scenes_for(rng, 8)
+    odd = [cell for cell in range(CELL_COUNT) if bin(cell).count("1") % 2]
+    even = [cell for cell in range(CELL_COUNT) if not bin(cell).count("1") % 2]
+    for index, cell in enumerate(odd):
+        case.snapshot(cell, scenes[index % 8].samples())
+    case.input_shift(odd[7], 1)
+    for cell in range(CELL_COUNT):
+        case.readout(cell)
+    for cell in odd:
+        case.clear(cell)
+    for index, cell in enumerate(even):
+        case.snapshot(cell, scenes[index % 8].samples())
+    case.input_shift(even[7], 1)
+    for cell in range(CELL_COUNT):
+        case.readout(cell)
+    return case
+
+
 def spacing(cells, seed):
     rng = random.Random(seed)
     case = Case(f"spacing{cells}")
@@ -155,11 +178,16 @@ def readouts():
     rng = random.Random(1005)
     case = Case("readouts")
     scenes = scenes_for(rng, 40)
+
+    # The stream's cells are scattered over the whole range, so that the
+    # burst below tells every cell's state apart from every other's.
+    cells = sorted(rng.sample(range(CELL_COUNT), 40))
     for index in range(320):
-        cell = index % 40
-        case.snapshot(cell, scenes[cell].samples())
+        slot = index % 40
+        case.snapshot(cells[slot], scenes[slot].samples())
         if index % 8 == 7:
-            case.readout((index // 8 * 7) % 40)
+            case.readout(cells[(index // 8 * 7) % 40])
+    case.input_shift(cells[5], 2)
     for cell in range(CELL_COUNT):
         case.readout(cell)
 
@@ -421,7 +449,7 @@ def main(directory=CASE_DIRECTORY):
     cases = [workload, quarter, idle]
     cases += [lambda cells=cells, seed=seed: spacing(cells, seed)
               for cells, seed in ((6, 1106), (8, 1108), (16, 1116), (1, 1101))]
-    cases += [readouts, errors, arithmetic, reset_before, reset_after, backpressure]
+    cases += [readouts, cells, errors, arithmetic, reset_before, reset_after, backpressure]
     for build in cases:
         case = build()
         beats_in, beats_out = case.write(directory)

@@ -888,6 +888,7 @@ module baffin_doa_tb;
       "idle": test_idle();
       "spacing": test_spacing();
       "readouts": run_case("readouts", PACE_FULL, READY_HIGH, 40000);
+      "cells": run_case("cells", PACE_FULL, READY_HIGH, 60000);
       "errors": run_case("errors", PACE_RANDOM, READY_HIGH, 40000);
       "arithmetic": run_case("arithmetic", PACE_FULL, READY_HIGH, 60000);
       "reset": test_reset();

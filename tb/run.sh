@@ -33,6 +33,7 @@ runs=(
   "+test=idle"
   "+test=spacing"
   "+test=readouts"
+  "+test=cells"
   "+test=errors +seed=1"
   "+test=arithmetic"
   "+test=reset"
