@@ -299,6 +299,17 @@ def errors():
     case.readout(41)
     case.noise(six_above)
     case.readout(40)
+
+    # A new exponent before every snapshot, so that the rows in flight in a
+    # tile at once carry different exponents
+    mixed = [50, 51, 52, 53, 54, 55, 56, 57]
+    mixed_scenes = {cell: Scene(rng, 2) for cell in mixed}
+    for index in range(40):
+        case.exponent(4 + index % 7)
+        cell = mixed[index % 8]
+        case.snapshot(cell, mixed_scenes[cell].samples())
+    for cell in mixed:
+        case.readout(cell)
     return case
 
 
