@@ -8,6 +8,11 @@ synth = "build/baffin_doa/1_synth.v"
 def = "build/baffin_doa/6_final.def"
 gds = "build/baffin_doa/6_final.gds"
 
+# The layout is made with the kit's own technology and cell LEF, whose via rules (viaTop1Array, viaTop2Array)
+# the flow platform's copy names differently.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/baffin_doa/func.sdc"]
@@ -22,11 +27,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The layout is made with a copy of the tile's LEF whose obstructions leave a lane to each pin, because the
+# abstract covers the pins too and every wire to them would short. Pins, size and views are the tile's own.
 [[macro]]
 name = "rot_tile"
-lef = "build/rot_tile/views/rot_tile.lef"
+lef = "build/baffin_doa/rot_tile.lef"
 gds = "build/rot_tile/6_final.gds"
 lib = { slow = "build/rot_tile/views/rot_tile_slow.lib", typical = "build/rot_tile/views/rot_tile_typical.lib", fast = "build/rot_tile/views/rot_tile_fast.lib" }
+
+# The top has over 10,000 cells and a die of 7.7 mm2, on which the extra rules take over an hour on one core.
+# They are left out as at a release, and the main rules run in full.
+[decks]
+extra_rules = false
 
 # the reset pin is the only asynchronous input
 [[crossing]]

@@ -25,78 +25,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Macro roles
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-
-proc instances_of {master} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-# The tile index is tied at the top, so the tie cells behind tile_index name each tile.
-proc tile_index {tile} {
-  set index 0
-  foreach bit {0 1} {
-    set net [[$tile findITerm "tile_index\[$bit\]"] getNet]
-    if {$net eq "NULL"} {
-      error "[$tile getName] has tile_index\[$bit\] open"
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match *tiehi* [[[$iterm getInst] getMaster] getName]]} {
-        incr index [expr {1 << $bit}]
-      }
-    }
-  }
-  return $index
-}
-
-# Nearest instance of a master over signal nets, through standard cells only
-proc nearest_of {starts master {hops 3}} {
-  set seen [dict create]
-  set front $starts
-  for {set hop 0} {$hop < $hops} {incr hop} {
-    set next {}
-    foreach inst $front {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {[[$neighbour getMaster] getName] eq $master} {
-            return $neighbour
-          }
-          if {![dict exists $seen $neighbour] && ![[$neighbour getMaster] isBlock]} {
-            dict set seen $neighbour 1
-            lappend next $neighbour
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return NULL
-}
-
-set tiles [lrepeat 4 NULL]
-foreach tile [instances_of $tile_master] {
-  lset tiles [tile_index $tile] $tile
-}
-set factors {}
-foreach tile $tiles {
-  if {$tile eq "NULL"} {
-    error "floorplan: a tile index is missing"
-  }
-  set memory [nearest_of [list $tile] $factor_master 1]
-  if {$memory eq "NULL" || $memory in $factors} {
-    error "floorplan: no factor memory of its own beside [$tile getName]"
-  }
-  lappend factors $memory
-}
+source $flow_dir/query.tcl
+set tiles [tiles_by_index]
+set factors [factor_memories $tiles]
 
 set snapshot_starts {}
 foreach bterm [$block getBTerms] {

@@ -12,8 +12,23 @@ proc read_libraries {} {
   }
 }
 
-proc load_stage {name {sdc ""}} {
-  read_libraries
+# Both corners, for the stages from the clock tree on
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage {name {sdc ""} {corners 0}} {
+  if {$corners} {
+    read_corners
+  } else {
+    read_libraries
+  }
   read_db $::results/$name.odb
   read_sdc [expr {$sdc eq "" ? $::env(FLOW_SDC) : $sdc}]
   source $::env(RC_FILE)

@@ -36,9 +36,35 @@ set macro_strap_width 2.0
 set macro_strap_pitch 15.12
 
 # Placement
-set stage_threads 4
+# The machine is shared, so every stage runs on the thread count that make passes (TOP_THREADS).
+set stage_threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
 set place_density 0.60
-set place_threads 8
+set place_threads $stage_threads
+
+# Clock tree
+set clock_port clk
+set clock_gate_cell sg13g2_slgcp_1
+set trunk_buffer sg13g2_buf_8
+set trunk_spacing 400.0
+set delay_buffer sg13g2_buf_2
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cluster_size 8
+set cluster_diameter 60.0
+set memory_lead 0.25
+set trunk_latency 2.0
+
+# Repair
+set setup_margin 0.05
+set hold_margin 0.1
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dll* sg13g2_dlh* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Routing
+set route_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Scan
 set scan_chains {16 17 18 19}

@@ -1,0 +1,339 @@
+# baffin_doa clock tree: a placed trunk to a tap at each tile, and delayed branches for the top's own sinks
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 3_place "" 1
+source $flow_dir/query.tcl
+source $flow_dir/clock.tcl
+set_dont_use $repair_dont_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set tiles [tiles_by_index]
+set factors [factor_memories $tiles]
+set memories [instances_of $buffer_master]
+set clock_cells {}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# One buffer behind a net, placed with its centre at the location; returns its output net
+proc add_buffer {input master name location} {
+  set cell [$::db findMaster $master]
+  set inst [odb::dbInst_create $::block $cell $name]
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  lassign $location x y
+  $inst setLocation [expr {round($x * $::dbu - [$cell getWidth] / 2)}] [expr {round($y * $::dbu - [$cell getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  lappend ::clock_cells $inst
+  return $output
+}
+
+# Buffers spaced evenly from one point to another, the last one at the end
+proc buffer_chain {net from to count master prefix} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  for {set step 1} {$step <= $count} {incr step} {
+    set location [list [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]]
+    set net [add_buffer $net $master ${prefix}_$step $location]
+  }
+  return $net
+}
+
+proc stages {length} {
+  expr {max(1, int(ceil($length / $::trunk_spacing)))}
+}
+
+# Sinks off the clock net
+set port [$block findBTerm $clock_port]
+set clock_net [$port getNet]
+set sinks [$clock_net getITerms]
+foreach sink $sinks {
+  $sink disconnect
+}
+puts "clock: [llength $sinks] sinks taken off [$clock_net getName]"
+
+# Trunk
+# It runs along the feed band at the port's height to the die's centre, splits there to the middle of each tile
+# pair and again to each tile's clk pin. Both halves get the same number of buffers, so the four taps see the
+# same delay.
+set die [$block getDieArea]
+set port_location [centre [$port getBBox]]
+set height [lindex $port_location 1]
+set root_location [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] $height]
+set tap_locations {}
+foreach tile $tiles {
+  lappend tap_locations [list [lindex [centre [[$tile findITerm clk] getBBox]] 0] $height]
+}
+set half_locations {}
+foreach {first second} $tap_locations {
+  lappend half_locations [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] $height]
+}
+set root_stages [stages [distance $port_location $root_location]]
+set half_stages [stages [tcl::mathfunc::max {*}[lmap half $half_locations { distance $root_location $half }]]]
+set tap_gaps {}
+foreach tap $tap_locations index {0 1 2 3} {
+  lappend tap_gaps [distance [lindex $half_locations [expr {$index / 2}]] $tap]
+}
+set tap_stages [stages [tcl::mathfunc::max {*}$tap_gaps]]
+
+set root_net [buffer_chain $clock_net $port_location $root_location $root_stages $trunk_buffer clock_trunk_root]
+set tap_nets {}
+foreach half $half_locations side {west east} pair {{0 1} {2 3}} {
+  set half_net [buffer_chain $root_net $root_location $half $half_stages $trunk_buffer clock_trunk_$side]
+  foreach index $pair {
+    lappend tap_nets [buffer_chain $half_net $half [lindex $tap_locations $index] $tap_stages $trunk_buffer \
+      clock_trunk_tap_$index]
+  }
+}
+puts "clock: trunk of $root_stages, $half_stages and $tap_stages buffers to each tap"
+
+# Sinks by branch
+# A tile's clk pin hangs straight on its tap. A sink below the factor memories is in the feed band and hangs on
+# the branch of the nearest tap, every other one on a branch from the root. Each memory has a branch of its own.
+set feed_top [expr {[[[lindex $factors 0] getBBox] yMin] / double($dbu)}]
+set branch_sinks [dict create]
+foreach sink $sinks {
+  set inst [$sink getInst]
+  if {$inst in $tiles} {
+    [$inst findITerm clk] connect [lindex $tap_nets [lsearch $tiles $inst]]
+    continue
+  }
+  if {$inst in $factors} {
+    dict lappend branch_sinks memory_[lsearch $factors $inst] $sink
+    continue
+  }
+  if {$inst in $memories} {
+    dict lappend branch_sinks buffer_[lsearch $memories $inst] $sink
+    continue
+  }
+  lassign [centre [$inst getBBox]] x y
+  if {$y < $feed_top} {
+    set gaps [lmap tap $tap_locations { expr {abs([lindex $tap 0] - $x)} }]
+    dict lappend branch_sinks feed_[lsearch $gaps [tcl::mathfunc::min {*}$gaps]] $sink
+  } else {
+    dict lappend branch_sinks logic $sink
+  }
+}
+
+# Branches
+# Each runs from its tap or the root towards the middle of its sinks, where its delay buffers are added later.
+set branches [dict create]
+set anchors [dict create]
+foreach branch [lsort [dict keys $branch_sinks]] {
+  set members [dict get $branch_sinks $branch]
+  if {[regexp {^(feed|memory)_(\d)$} $branch -> kind index]} {
+    set start [lindex $tap_nets $index]
+    set from [lindex $tap_locations $index]
+  } else {
+    set start $root_net
+    set from $root_location
+  }
+  set points [lmap sink $members { centre [$sink getBBox] }]
+  set to [list [mean [lmap point $points { lindex $point 0 }]] [mean [lmap point $points { lindex $point 1 }]]]
+  set head [buffer_chain $start $from $to [stages [distance $from $to]] $trunk_buffer clock_branch_$branch]
+  foreach sink $members {
+    $sink connect $head
+  }
+  dict set branches $branch [$head getName]
+  dict set anchors $branch $to
+  puts "clock: branch $branch with [llength $members] sinks from [lindex $from 0],[lindex $from 1] to [format %.1f,%.1f {*}$to]"
+}
+global_connect
+
+# Leaf trees
+# The trunk, the branch heads and the memories' chains are ours, so the tree is built on the register branches and
+# on every net behind a clock gate alone.
+set tree_nets {}
+dict for {branch net} $branches {
+  if {[string match memory_* $branch] || [string match buffer_* $branch]} {
+    continue
+  }
+  lappend tree_nets $net
+}
+foreach inst [instances_of $clock_gate_cell] {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend tree_nets [$net getName]
+  }
+}
+foreach inst $clock_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delays
+# Buffers go in front of a group of clock pins until the registers behind them reach their target at the slow
+# corner. The tiles' pins are first delayed to the trunk's latency, then every register group (those of a branch
+# that no gate holds, and those behind each clock gate, outer gates first) to the tiles' registers, and each
+# memory to lead the registers beside it by memory_lead. Groups that come later than the target keep their time.
+proc pad_pins {loads names target location prefix} {
+  set step 0.12
+  set added 0
+  set now [lindex [arrival_spread $names slow] 0]
+  while {$target - $now > $step / 2 && $added < 60} {
+    set count [expr {max(1, int(($target - $now) / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set name ${prefix}_$added
+      set input [[lindex $loads 0] getNet]
+      set output [odb::dbNet_create $::block ${name}_out]
+      $output setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      set cell [$::db findMaster $::delay_buffer]
+      set inst [odb::dbInst_create $::block $cell $name]
+      [$inst findITerm A] connect $input
+      [$inst findITerm X] connect $output
+      lassign $location x y
+      $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+      $inst setPlacementStatus PLACED
+      set_dont_touch [get_cells $name]
+      incr added
+    }
+    estimate_parasitics -placement
+    set before $now
+    set now [lindex [arrival_spread $names slow] 0]
+    if {$now > $before} {
+      set step [expr {($now - $before) / $count}]
+    }
+  }
+  return [list $added $now]
+}
+
+proc loads_of {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }
+}
+
+foreach tile $tiles {
+  set pin [$tile findITerm clk]
+  lassign [pad_pins [list $pin] [list [$tile getName]/clk] $trunk_latency [centre [$pin getBBox]] \
+    clock_delay_tap_[lsearch $tiles $tile]] added now
+  puts [format "clock: %s/clk delayed by %d buffers to %.3f ns" [$tile getName] $added $now]
+}
+set tile_registers {}
+foreach tile $tiles {
+  set pin [get_pins "[$tile getName]/clk"]
+  lappend tile_registers [expr {[clock_arrival $pin slow] + [tile_latency slow [get_property $pin slew_max_rise]]}]
+}
+set target [mean $tile_registers]
+puts [format "clock: tiles' registers at %.3f ns" $target]
+
+dict for {branch net} $branches {
+  if {[regexp {^(memory|buffer)_} $branch]} {
+    continue
+  }
+  set head [$block findNet $net]
+  lassign [clock_sinks $head 0] registers
+  if {[llength $registers]} {
+    lassign [pad_pins [loads_of $head] $registers $target [dict get $anchors $branch] clock_delay_$branch] added now
+    puts [format "clock: branch %s, %d registers without a gate, %d buffers, %.3f ns" $branch \
+      [llength $registers] $added $now]
+  }
+}
+
+# Outer gates first: a gate's depth is the number of gates in front of it.
+proc gate_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[[$source getMaster] getName] eq $::clock_gate_cell} {
+      incr depth
+    }
+    set input [lindex [lmap iterm [$source getITerms] { expr {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]} }] 0]
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $depth
+}
+set gates [lsort -integer -index 0 [lmap inst [instances_of $clock_gate_cell] { list [gate_depth $inst] $inst }]]
+set padded 0
+foreach entry $gates {
+  set inst [lindex $entry 1]
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  lassign [clock_sinks $gated 0] registers
+  if {![llength $registers]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  lassign [pad_pins [list $clock_pin] $registers $target [centre [$inst getBBox]] clock_delay_gate_$padded] added
+  incr padded
+}
+puts "clock: [llength $gates] clock gates measured"
+
+set branch_means [dict create]
+dict for {branch net} $branches {
+  lassign [clock_sinks [$block findNet $net]] registers
+  if {[llength $registers]} {
+    dict set branch_means $branch [lindex [arrival_spread $registers slow] 0]
+  }
+}
+dict for {branch net} $branches {
+  if {[regexp {^memory_(\d)$} $branch -> index]} {
+    set beside [dict get $branch_means feed_$index]
+  } elseif {[string match buffer_* $branch]} {
+    set beside [dict get $branch_means logic]
+  } else {
+    continue
+  }
+  set head [$block findNet $net]
+  lassign [clock_sinks $head] registers pins
+  lassign [pad_pins [loads_of $head] $pins [expr {$beside - $memory_lead}] [dict get $anchors $branch] \
+    clock_delay_$branch] added now
+  puts [format "clock: memory branch %s, %d buffers, %.3f ns against %.3f ns beside" $branch $added $now $beside]
+}
+global_connect
+detailed_placement
+
+# Repair behind the tree
+# The port budgets count from the registers' mean arrival once the tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports
+set reports $results/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_clock_structure $reports/4_cts_clock.txt $branches $tiles
+set channel [open $reports/4_cts_branches.txt w]
+dict for {branch net} $branches {
+  puts $channel "$branch $net"
+}
+close $channel
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+save_stage 4_cts

@@ -1,0 +1,76 @@
+# baffin_doa antenna cells at the tiles, global route and repair at both corners
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+load_stage 4_cts "" 1
+source $flow_dir/query.tcl
+source $flow_dir/route.tcl
+set_dont_use $repair_dont_use
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set tiles [tiles_by_index]
+
+# Antenna cells at the tiles
+# The tile's abstract states no gate area on its inputs, so the router cannot see what the nets into it collect.
+# A diode goes beside each tile input and beside each gate that a tile drives.
+set diode [$db findMaster $diode_cell]
+set diodes 0
+proc add_diode {net box} {
+  set inst [odb::dbInst_create $::block $::diode antenna_tile_$::diodes]
+  [$inst findITerm A] connect $net
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  incr ::diodes
+}
+foreach tile $tiles {
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getIoType] eq "INPUT"} {
+      add_diode $net [$iterm getBBox]
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load getIoType] eq "INPUT" && ![[$inst getMaster] isBlock]} {
+        add_diode $net [$inst getBBox]
+      }
+    }
+  }
+}
+puts "antenna: $diodes diodes beside the tiles"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# First route
+set reports $results/reports
+file mkdir $reports
+routing_layers
+global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_congestion_final.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+save_stage 5_global_route
