@@ -154,3 +154,8 @@ rot_tile-clean:
 
 # Continuous-integration checks
 include flow/ci.mk
+
+# Tile pin order for integration, from the routed tile
+.PHONY: rot_tile-pins
+rot_tile-pins: $(TILE_BUILD)/6_final.gds
+	$(PYTHON) flow/rot_tile/pin_order.py $(TILE_BUILD)/6_final.def doc/views/rot_tile_pins.csv
