@@ -1,0 +1,30 @@
+# Tool commands of the netlist checks under verify/
+
+VERIFY_THREADS := 4
+
+# netlist of a layout database: $(call write_netlist,ODB,OUT,LOG)
+write_netlist = env STAGE_ODB=$(1) NETLIST_OUT=$(2) \
+    laypnr -exit -no_init -no_splash -threads $(VERIFY_THREADS) -log $(3) verify/write_netlist.tcl > /dev/null
+
+# Equivalence of a netlist and the RTL. The reference and the netlist lose
+# scan_out, which the RTL ties low and the stitched chains drive.
+# $(call equivalence_reference,TOP,SOURCES,LIBS,BOXES,DIR)
+equivalence_reference = gatesyn ref --threads $(VERIFY_THREADS) --top $(1) $(foreach lib,$(3),--lib $(lib)) \
+    $(foreach box,$(4),--blackbox $(box)) --remove-port scan_out --findings $(5)/in/findings.txt \
+    -o $(5)/in/ref.v $(2) > $(5)/reference.log 2>&1
+
+# $(call equivalence_job,TOP,LIBS,GOLDEN_X,BUDGET_S,DIR)
+verify_comma := ,
+verify_space := $(subst ,, )
+equivalence_job = sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(subst $(verify_space),$(verify_comma) ,$(foreach lib,$(2),'$(lib)'))|" \
+    -e 's|@GOLDEN_X@|$(3)|' -e 's|@BUDGET@|$(4)|' -e 's|@THREADS@|$(VERIFY_THREADS)|' \
+    tools/equivalence.yaml > $(5)/job.yaml
+
+# Run in the folder's real path, since eqcheck refuses a path through a link.
+# Only exit 0 is a pass. $(call equivalence_run,DIR)
+equivalence_run = cd -P $(1) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+    grep -h 'Verdict' run.log | sed 's/^.*Verdict/Verdict/'; exit $$status; }
+
+# Four-state simulation, from X. $(call four_state_sim,FILELIST,TOP,LOG)
+four_state_sim = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) -nospecify \
+    -f $(1) --top $(2) > $(3) 2>&1
