@@ -159,3 +159,6 @@ include flow/ci.mk
 .PHONY: rot_tile-pins
 rot_tile-pins: $(TILE_BUILD)/6_final.gds
 	$(PYTHON) flow/rot_tile/pin_order.py $(TILE_BUILD)/6_final.def doc/views/rot_tile_pins.csv
+
+# Views for integration
+include flow/handoff.mk

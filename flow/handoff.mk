@@ -1,0 +1,22 @@
+# Views of the top for integration
+
+.PHONY: handoff
+HANDOFF_DIR := build/handoff
+
+handoff: $(HANDOFF_DIR)/baffin_doa.gds $(HANDOFF_DIR)/baffin_doa_fast.lib
+
+$(HANDOFF_DIR)/baffin_doa.sdc: $(TOP_SDC)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/baffin_doa_slow.lib: $(TOP_BUILD)/6_final.odb $(HANDOFF_DIR)/baffin_doa.sdc $(TOP_FLOW)/handoff.tcl
+	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/baffin_doa.sdc RCX_RULES=$(TOP_RCX_RULES) \
+	    $(call top_stage,handoff_slow,handoff.tcl)
+
+$(HANDOFF_DIR)/baffin_doa_fast.lib: $(HANDOFF_DIR)/baffin_doa_slow.lib
+	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/baffin_doa.sdc RCX_RULES=$(TOP_RCX_RULES) \
+	    $(call top_stage,handoff_fast,handoff.tcl)
+
+$(HANDOFF_DIR)/baffin_doa.gds: $(TOP_BUILD)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@

@@ -1,0 +1,142 @@
+# Netlist checks: equivalence, scan shift, four-state reset, clock gating
+
+include tools/verify.mk
+
+.PHONY: verify rot_tile-equivalence baffin_doa-equivalence rot_tile-scan-shift baffin_doa-scan-shift \
+    four-state clock-gating
+
+VERIFY_BUILD := build/verify
+VERIFY_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VERIFY_CELL_LEF := $(VERIFY_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+VERIFY_CELL_LIB := $(VERIFY_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+VERIFY_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+VERIFY_MEMORY_LIBS := $(foreach memory,$(VERIFY_MEMORIES),$(VERIFY_KIT)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+
+VERIFY_TILE_RTL := rtl/baffin_pkg.sv rtl/common/clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+VERIFY_TOP_RTL := rtl/baffin_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+    rtl/tile/rot_tile.sv
+
+# The checks take the flow's results where they lie and never start the flow,
+# which other runs may be writing. A missing result fails the check.
+VERIFY_TILE_FLOW := build/rot_tile
+VERIFY_TOP_FLOW := build/baffin_doa
+VERIFY_TILE_STAGES := 5_global_place 7_detail_place
+VERIFY_TILE_STITCHED ?= 7_detail_place
+VERIFY_TOP_STITCHED ?= 3_place
+
+verify: rot_tile-equivalence rot_tile-scan-shift four-state clock-gating baffin_doa-equivalence \
+    baffin_doa-scan-shift
+
+# one heavy run at a time, also under make -j
+.NOTPARALLEL: verify rot_tile-equivalence
+
+verify_require = test -f $(1) || { echo '$(1) is missing: run make $(2) first'; exit 1; }
+
+# Netlist of a stage database, rewritten on every call
+# $(call stage_netlist_rule,NAME,ODB,FLOW_TARGET)
+define stage_netlist_rule
+.PHONY: $(VERIFY_BUILD)/netlists/$(1).v
+$(VERIFY_BUILD)/netlists/$(1).v:
+	@$$(call verify_require,$(2),$(3))
+	@mkdir -p $$(dir $$@)
+	@$$(call write_netlist,$(2),$$@,$$(@:.v=.log)) || { tail -20 $$(@:.v=.log); exit 1; }
+endef
+
+# Equivalence of one netlist and the RTL
+# A netlist older than the RTL most often fails as no answer (exit 2), so
+# the rule names the newer sources first.
+# $(call equivalence_rule,NAME,TOP,NETLIST,SOURCES,LIBS,BOXES,GOLDEN_X,BUDGET_S,PREREQUISITE,FLOW_RESULT)
+define equivalence_rule
+.PHONY: verify-equivalence-$(1)
+verify-equivalence-$(1): $(9)
+	@echo '$(1): equivalence'
+	@newer="$$$$(find $(4) -newer $(10))"; test -z "$$$$newer" || echo "note: RTL newer than $(10):" $$$$newer
+	@rm -rf $(VERIFY_BUILD)/equivalence/$(1)
+	@mkdir -p $(VERIFY_BUILD)/equivalence/$(1)/in
+	@$$(call equivalence_reference,$(2),$(4),$(5),$(6),$(VERIFY_BUILD)/equivalence/$(1)) \
+	    || { tail -20 $(VERIFY_BUILD)/equivalence/$(1)/reference.log; exit 1; }
+	@$$(PYTHON) verify/netlist_copy.py $(3) $(VERIFY_BUILD)/equivalence/$(1)/in/net.v --top $(2) \
+	    --remove-output scan_out --tie-low 'sg13g2_sdf*:SCD'
+	@$$(call equivalence_job,$(2),$(5),$(7),$(8),$(VERIFY_BUILD)/equivalence/$(1))
+	@$$(call equivalence_run,$(VERIFY_BUILD)/equivalence/$(1))
+endef
+
+$(foreach stage,$(sort $(VERIFY_TILE_STAGES) $(VERIFY_TILE_STITCHED)),$(eval $(call stage_netlist_rule,rot_tile/$(stage),$(VERIFY_TILE_FLOW)/$(stage).odb,rot_tile-place)))
+$(eval $(call stage_netlist_rule,baffin_doa/$(VERIFY_TOP_STITCHED),$(VERIFY_TOP_FLOW)/$(VERIFY_TOP_STITCHED).odb,baffin_doa-place))
+
+.PHONY: verify-top-synth
+verify-top-synth:
+	@$(call verify_require,$(VERIFY_TOP_FLOW)/1_synth.v,baffin_doa-synth)
+
+# Equivalence
+# The tile proves with the reference's x taken strictly. The top reads some
+# arrays past their end (cell and slot indices that never get there), where
+# the reference holds x and the netlist any value, so it takes x as don't-care.
+$(foreach stage,$(VERIFY_TILE_STAGES),$(eval $(call equivalence_rule,rot_tile_$(stage),rot_tile,$(VERIFY_BUILD)/netlists/rot_tile/$(stage).v,$(VERIFY_TILE_RTL),$(VERIFY_CELL_LIB),,free,1800,$(VERIFY_BUILD)/netlists/rot_tile/$(stage).v,$(VERIFY_TILE_FLOW)/$(stage).odb)))
+$(eval $(call equivalence_rule,baffin_doa_1_synth,baffin_doa,$(VERIFY_TOP_FLOW)/1_synth.v,$(VERIFY_TOP_RTL),$(VERIFY_CELL_LIB) $(VERIFY_MEMORY_LIBS),rot_tile,dont_care,3600,verify-top-synth,$(VERIFY_TOP_FLOW)/1_synth.v))
+
+rot_tile-equivalence: $(foreach stage,$(VERIFY_TILE_STAGES),verify-equivalence-rot_tile_$(stage))
+baffin_doa-equivalence: verify-equivalence-baffin_doa_1_synth
+
+# Clock gating of the stitched netlists
+clock-gating: $(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v \
+        $(VERIFY_BUILD)/netlists/baffin_doa/$(VERIFY_TOP_STITCHED).v
+	$(PYTHON) verify/clock_gating.py $< --top rot_tile --lef $(VERIFY_CELL_LEF)
+	$(PYTHON) verify/clock_gating.py $(word 2,$^) --top baffin_doa --lef $(VERIFY_CELL_LEF)
+
+# Scan shift
+# The kit's cell models do not run in Verilator, so the cells are built from
+# the Liberty functions. Those leave out the clock gate, which has a model of
+# its own. Verilator's build is a make of its own and must not see our flags.
+VERIFY_SCAN := $(VERIFY_BUILD)/scan
+VERIFY_VERILATOR := env -u MAKEFLAGS -u MFLAGS verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --build-jobs $(VERIFY_THREADS) --top-module scan_shift_tb
+
+$(VERIFY_BUILD)/cells/sg13g2_cells.v: $(VERIFY_CELL_LIB)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@'
+
+# $(call scan_shift_rule,DESIGN,CHAINS,LENGTH_OPTIONS,NETLISTS,MODELS,DEFINES)
+define scan_shift_rule
+.PHONY: $(1)-scan-shift
+$(1)-scan-shift: $(4) $(VERIFY_BUILD)/cells/sg13g2_cells.v
+	@echo '$(1): scan shift'
+	@rm -rf $(VERIFY_SCAN)/$(1)
+	@mkdir -p $(VERIFY_SCAN)/$(1)
+	@$$(PYTHON) verify/scan/chain_lengths.py $(3) --chains $(2) $(VERIFY_SCAN)/$(1)/lengths.hex
+	@$(VERIFY_VERILATOR) -GCHAINS=$(2) $(6) --Mdir $(VERIFY_SCAN)/$(1)/obj -o scan_shift_tb \
+	    $(VERIFY_BUILD)/cells/sg13g2_cells.v verify/scan/sg13g2_slgcp_1.sv verify/scan/scan_shift_pkg.sv $(5) \
+	    $(4) verify/scan/scan_shift_tb.sv > $(VERIFY_SCAN)/$(1)/build.log 2>&1 \
+	    || { tail -20 $(VERIFY_SCAN)/$(1)/build.log; exit 1; }
+	@$(VERIFY_SCAN)/$(1)/obj/scan_shift_tb +verilator+rand+reset+2 +lengths=$(VERIFY_SCAN)/$(1)/lengths.hex \
+	    > $(VERIFY_SCAN)/$(1)/run.log 2>&1; grep -E '^(chain|memories|PASS|FAIL)' $(VERIFY_SCAN)/$(1)/run.log
+	@grep -q '^PASS:' $(VERIFY_SCAN)/$(1)/run.log && ! grep -q 'FAIL\|ERROR' $(VERIFY_SCAN)/$(1)/run.log
+endef
+
+VERIFY_TILE_CHAINS := $(VERIFY_TILE_FLOW)/reports/scan_chains.txt
+VERIFY_TOP_CHAINS := $(VERIFY_TOP_FLOW)/reports/scan_chains.txt
+
+$(eval $(call scan_shift_rule,rot_tile,4,--tile $(VERIFY_TILE_CHAINS),$(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v))
+$(eval $(call scan_shift_rule,baffin_doa,20,--tile $(VERIFY_TILE_CHAINS) --top $(VERIFY_TOP_CHAINS),$(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v $(VERIFY_BUILD)/netlists/baffin_doa/$(VERIFY_TOP_STITCHED).v,$(foreach memory,$(VERIFY_MEMORIES),verify/scan/$(memory).sv),+define+SCAN_SHIFT_TOP))
+
+# Four-state reset: the RTL top with the kit's memory models, and the tile's
+# stitched netlist with the kit's cell models
+VERIFY_RESET := $(VERIFY_BUILD)/reset
+VERIFY_CELL_MODELS := -v $(VERIFY_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    -v $(VERIFY_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+VERIFY_MEMORY_MODELS := $(foreach model,$(VERIFY_MEMORIES) RM_IHPSG13_1P_core_behavioral_bm_bist, \
+    -v $(VERIFY_KIT)/sg13g2_sram/verilog/$(model).v)
+
+# $(call four_state_run,NAME,FILES)
+define four_state_run
+	@echo '$(1): four-state reset'
+	@mkdir -p $(VERIFY_RESET)/$(1)
+	@printf '%s\n' $(2) verify/reset/reset_x_tb.sv > $(VERIFY_RESET)/$(1)/files.f
+	@$(call four_state_sim,$(VERIFY_RESET)/$(1)/files.f,reset_x_tb,$(VERIFY_RESET)/$(1)/run.log); status=$$?; \
+	    grep -E 'PASS|FAIL|X on' $(VERIFY_RESET)/$(1)/run.log; \
+	    test $$status -eq 0 && grep -q 'PASS:' $(VERIFY_RESET)/$(1)/run.log
+endef
+
+four-state: $(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v
+	$(call four_state_run,baffin_doa_rtl,+define+FUNCTIONAL $(VERIFY_TILE_RTL) $(filter-out $(VERIFY_TILE_RTL),$(VERIFY_TOP_RTL)) $(VERIFY_CELL_MODELS) $(VERIFY_MEMORY_MODELS))
+	$(call four_state_run,rot_tile_netlist,+define+RESET_X_TILE $(VERIFY_CELL_MODELS) $<)
