@@ -152,6 +152,9 @@ rot_tile-clean:
 # Top level, whose rules plug into this file
 -include flow/baffin_doa/rules.mk
 
+# The project's own netlist checks
+include flow/verify.mk
+
 # Continuous-integration checks
 include flow/ci.mk
 
