@@ -400,7 +400,9 @@ Every pipeline stage's registers sit behind a fine clock gate enabled by the
 stage's valid bit. Each datapath unit (each CORDIC unit, the operand stage,
 the compensation and write-back stages, the snapshot feed and the readout
 collector) also sits behind a coarse gate, open only while an operation is in
-flight in the unit. The gates are ``sg13g2_slgcp_1`` behind the
+flight in the unit. At least 90% of all flops sit behind a gate, which is what
+keeps idle power under 15% and quarter-load power under 40% of full-load
+standard-cell power. The gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with the test enable on ``test_mode``. An enable comes
 from a register through at most two gates, because the gate's own clock
 insertion comes off its setup time.
