@@ -165,3 +165,11 @@ rot_tile-pins: $(TILE_BUILD)/6_final.gds
 
 # Views for integration
 include flow/handoff.mk
+
+# CI gate on the tile's global placement: constraints, placement, supplies
+.PHONY: rot_tile-gate
+rot_tile-gate: $(TILE_BUILD)/7_detail_place.odb
+	@$(call tile_run,gate_check,,gate_check.tcl)
+	@grep -h "FAIL\|gate check\|not found\|STA-" $(TILE_BUILD)/logs/gate_check.log | head -20
+	@! grep -q "not found" $(TILE_BUILD)/logs/gate_check.log || { echo "FAIL: a constraint matches nothing"; exit 1; }
+	@grep -q "gate check: PASS" $(TILE_BUILD)/logs/gate_check.log

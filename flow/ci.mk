@@ -1,29 +1,33 @@
 # Checks run on every landing
 
-.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-flow ci-early
+.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-early-top ci-top-floorplan
 
 SIGNOFF_OUT := build/signoff
 
-ci: ci-model ci-function-top ci-function-tile ci-tile-flow ci-early
+ci: ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-top-floorplan
 
+# reference model and the generated cases
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
+# testbench, coverage and mutants at both levels
 ci-function-top:
-	signoff run signoff/baffin_doa.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/ci_baffin_doa
+	signoff run signoff/baffin_doa.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_baffin_doa
 
 ci-function-tile:
-	signoff run signoff/rot_tile.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/ci_rot_tile
+	signoff run signoff/rot_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_rot_tile
 
-ci-tile-flow: rot_tile-check
+# the tile through placement: constraints, placement and supplies, floorplan and scan targets
+ci-tile-flow: rot_tile-gate rot_tile-check
 
-ci-early:
+# the tile's placed netlists against the RTL
+ci-equivalence: rot_tile-equivalence
+
+ci-early: $(TILE_BUILD)/7_detail_place.def ci-early-top
 	signoff run signoff/rot_tile.toml --early $(TILE_BUILD)/7_detail_place.def --out $(SIGNOFF_OUT)/early_rot_tile
 
-ci-tile-flow: baffin_doa-check
-
-ci-early: ci-early-top
-
-.PHONY: ci-early-top
 ci-early-top: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/baffin_doa.toml --early $< --out $(SIGNOFF_OUT)/early_baffin_doa
+
+# the top's floorplan and scan targets on its placed layout
+ci-top-floorplan: baffin_doa-check
