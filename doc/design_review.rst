@@ -53,8 +53,9 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
        zero words for a cell without a factor; tiles write zero into the unused
        half of a row's last word.
      - Testbench runs ``errors`` (never updated, cleared), ``readouts`` (burst
-       over all 96 cells) and ``reset`` (cells updated before a reset);
-       gate-level runs from random memory contents in sign-off.
+       over all 96 cells), ``cells`` (one parity of cells updated, all 96
+       read) and ``reset`` (cells updated before a reset); the sign-off
+       command's gate-level runs, which start from random memory contents.
    * - 5
      - The noise estimate was read as each diagonal arrived, up to 320 cycles
        after issue, so a later noise write changed an earlier readout's count.
@@ -107,8 +108,9 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
        data, so each macro is written at random.
      - medium
      - The memory wrappers hold ``A_MEN`` low while ``test_mode`` is 1.
-     - Assertion in each memory wrapper; the scan shift simulation checks
-       ``A_MEN`` on all six SRAMs (not run yet).
+     - Assertion in each memory wrapper; the scan shift simulation
+       (``make baffin_doa-scan-shift``) checks ``A_MEN`` on all six SRAMs in
+       every shift edge of all 20 chains.
    * - 12
      - Q1.15 samples widened with 15 fraction bits leave a CORDIC range of 16.
        At k = 10 and full scale the diagonal grows to 32 and unit B's raw
