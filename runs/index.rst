@@ -1,0 +1,112 @@
+Runs
+====
+
+One row per run that decided something. Slacks are the sign-off command's
+where a sign-off ran, else the flow's own at the stage reached; setup at the
+slow corner, hold at the fast one. Overflow counts global-route edges over
+the adjusted capacity. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 16 9 9 9 10 8 11 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 001
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 341,747 (tile)
+     - engine size
+   * - 002
+     - tile
+     - placement
+     - +0.201
+     - 0
+     - -0.28
+     -
+     -
+     - 437,693
+     - first placement
+   * - 002
+     - top
+     - placement
+     - +0.173
+     - 0
+     - -0.58
+     -
+     -
+     -
+     - first placement
+   * - 003
+     - tile
+     - sign-off
+     - -0.199
+     -
+     - -0.046
+     - 0
+     - 0
+     - 446,996
+     - tile first sign-off
+   * - 003
+     - tile
+     - sign-off
+     - +0.609
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 444,161
+     - tile first sign-off
+   * - 004
+     - top
+     - clock tree
+     - -0.92
+     -
+     - +0.10
+     -
+     -
+     -
+     - top clock trunk
+   * - 005
+     - top
+     - detailed route
+     -
+     -
+     -
+     -
+     - 653 to 0
+     -
+     - top tile pins
+   * - 006
+     - top
+     - detailed route
+     - -0.75
+     - -74.9
+     - +0.02
+     - 842
+     - 0
+     -
+     - top global route
+   * - 007
+     - top
+     - sign-off
+     - -1.313
+     - -63.3
+     - +0.013
+     - 842
+     - 0
+     - 519,973
+     - top first sign-off
