@@ -51,7 +51,18 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=spacing",
+      "+test=readouts",
+      "+test=cells",
+      "+test=errors +seed=1",
+      "+test=arithmetic",
+      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +seed=3",
+      "+test=backpressure +seed=2",
+      "+test=first_after_reset"
     ]
   },
   "spec": "doc/specification.rst",
