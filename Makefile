@@ -166,6 +166,9 @@ rot_tile-pins: $(TILE_BUILD)/6_final.gds
 # Views for integration
 include flow/handoff.mk
 
+# Whole sign-off
+include flow/signoff.mk
+
 # CI gate on the tile's global placement: constraints, placement, supplies
 .PHONY: rot_tile-gate
 rot_tile-gate: $(TILE_BUILD)/7_detail_place.odb
