@@ -154,6 +154,7 @@ rot_tile-clean:
 
 # The project's own netlist checks
 include flow/verify.mk
+include flow/checks.mk
 
 # Continuous-integration checks
 include flow/ci.mk

@@ -1,0 +1,138 @@
+# Power at three loads and flat timing across the hierarchy
+
+include tools/checks.mk
+
+.PHONY: power-ratios flat-timing checks-force
+
+# one heavy run at a time, also under make -j
+.NOTPARALLEL: power-ratios flat-timing
+
+CHECKS_BUILD := build/checks
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# The checks read the final netlists and parasitics that each level's sign-off run wrote, and never start a flow.
+CHECKS_TOP_SIGNOFF ?= build/baffin_doa/signoff
+CHECKS_TILE_SIGNOFF ?= build/rot_tile/signoff
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_SIGNOFF)/layout/final.v
+CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_SIGNOFF)/layout/final.v
+CHECKS_TOP_PARASITICS ?= $(CHECKS_TOP_SIGNOFF)/parasitics
+CHECKS_TILE_PARASITICS ?= $(CHECKS_TILE_SIGNOFF)/parasitics
+CHECKS_SDC ?= constraints/baffin_doa/func.sdc
+
+# Corners: Liberty names of the cells and the memories, and the extracted corner
+CHECKS_CORNER.slow := slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C
+CHECKS_CORNER.typical := typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C
+CHECKS_CORNER.fast := fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C
+checks_libs = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(word 1,$(CHECKS_CORNER.$(1))).lib \
+    $(foreach memory,$(CHECKS_MEMORIES),$(CHECKS_KIT)/sg13g2_sram/lib/$(memory)_$(word 2,$(CHECKS_CORNER.$(1))).lib)
+checks_top_spef = $(CHECKS_TOP_PARASITICS)/$(word 3,$(CHECKS_CORNER.$(1))).spef
+checks_tile_spef = $(CHECKS_TILE_PARASITICS)/$(word 3,$(CHECKS_CORNER.$(1))).spef
+
+checks_require = for file in $(1); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+
+# Limits of the specification
+POWER_IDLE_LIMIT := 0.15
+POWER_QUARTER_LIMIT := 0.40
+POWER_ANNOTATED_MIN := 0.90
+FLAT_INSERTION_LIMIT := 4.6
+FLAT_SKEW_LIMIT := 0.7
+FLAT_TILE_SKEW_LIMIT := 0.2
+
+# Power
+# Each window is in bench cycles from time zero and lies in the run's steady state.
+POWER_BUILD := $(CHECKS_BUILD)/power
+POWER_RUNS := workload quarter idle
+POWER_WINDOW.workload := 2000 6000
+POWER_WINDOW.quarter := 1000 3800
+POWER_WINDOW.idle := 600 2600
+POWER_TEST.workload := workload
+POWER_TEST.quarter := quarter
+POWER_TEST.idle := idle
+POWER_SRAM_MODELS := $(foreach model,$(CHECKS_MEMORIES) RM_IHPSG13_1P_core_behavioral_bm_bist, \
+    $(CHECKS_KIT)/sg13g2_sram/verilog/$(model).v)
+POWER_SOURCES := $(POWER_BUILD)/cells/sg13g2_cells.v verify/scan/sg13g2_slgcp_1.sv $(POWER_SRAM_MODELS) \
+    $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) tb/baffin_doa_port_checker.sv tb/baffin_doa_tb.sv \
+    verify/power/power_harness.sv
+
+# The kit's cell models do not run in the simulator's compiled build, so the cells come from the Liberty functions.
+$(POWER_BUILD)/cells/sg13g2_cells.v: $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@'
+
+$(POWER_BUILD)/files.f: checks-force
+	@$(call checks_require,$(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST))
+	@mkdir -p $(dir $@)
+	@printf '%s\n' +define+FUNCTIONAL $(POWER_SOURCES) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(POWER_BUILD)/obj/power_sim: $(POWER_BUILD)/files.f $(POWER_SOURCES) verify/power/power_main.cpp
+	@echo 'power: harness on $(CHECKS_TOP_NETLIST) and $(CHECKS_TILE_NETLIST)'
+	@rm -rf $(POWER_BUILD)/obj
+	@$(call power_harness_build,$(POWER_BUILD)/files.f,$(POWER_BUILD)/obj,$(POWER_BUILD)/build.log) \
+	    || { tail -20 $(POWER_BUILD)/build.log; exit 1; }
+
+# Test and window of each run, rewritten only when they change
+$(POWER_BUILD)/%.run: checks-force
+	@mkdir -p $(dir $@)
+	@echo '$(POWER_TEST.$*) $(POWER_WINDOW.$*)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Activity of one run over its window. The bench must pass on the netlist, or its activity means nothing.
+$(POWER_BUILD)/%/window.saif: $(POWER_BUILD)/%.run $(POWER_BUILD)/obj/power_sim verify/power/saif_window.py
+	@echo 'power: $* run (+test=$(POWER_TEST.$*)), cycles $(word 1,$(POWER_WINDOW.$*)) to $(word 2,$(POWER_WINDOW.$*))'
+	@rm -rf $(POWER_BUILD)/$*
+	@mkdir -p $(POWER_BUILD)/$*
+	@$(POWER_BUILD)/obj/power_sim +test=$(POWER_TEST.$*) +period_ns=8.5 $(power_harness_plusargs) \
+	    +window_start=$(word 1,$(POWER_WINDOW.$*)) +window_end=$(word 2,$(POWER_WINDOW.$*)) \
+	    +saif_prefix=$(POWER_BUILD)/$*/activity > $(POWER_BUILD)/$*/run.log 2>&1 \
+	    || { tail -20 $(POWER_BUILD)/$*/run.log; exit 1; }
+	@grep '^WINDOW' $(POWER_BUILD)/$*/run.log
+	@grep -q '^BENCH PASS' $(POWER_BUILD)/$*/run.log || { echo '$* run failed on the netlist'; exit 1; }
+	@$(PYTHON) verify/power/saif_window.py $(POWER_BUILD)/$*/activity_before.saif \
+	    $(POWER_BUILD)/$*/activity_through.saif $@
+	@rm $(POWER_BUILD)/$*/activity_before.saif $(POWER_BUILD)/$*/activity_through.saif
+
+.PRECIOUS: $(POWER_BUILD)/%.run $(POWER_BUILD)/%/window.saif
+
+# The power session takes seconds, so it runs on every call and always reads the inputs named now.
+$(POWER_BUILD)/%/figures.txt: $(POWER_BUILD)/%/window.saif checks-force
+	@$(call checks_require,$(CHECKS_SDC) $(call checks_libs,typical) $(call checks_top_spef,typical) \
+	    $(call checks_tile_spef,typical))
+	@rm -f $@
+	@env POWER_LIBS="$(call checks_libs,typical)" POWER_NETLISTS="$(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST)" \
+	    POWER_SDC=$(CHECKS_SDC) POWER_TOP_SPEF=$(call checks_top_spef,typical) \
+	    POWER_TILE_SPEF=$(call checks_tile_spef,typical) POWER_SAIF=$< POWER_SAIF_SCOPE=$(power_saif_scope) \
+	    POWER_OUT=$(POWER_BUILD)/$* $(call checks_session,verify/power/power.tcl,$(POWER_BUILD)/$*/power.log) \
+	    || { tail -20 $(POWER_BUILD)/$*/power.log; exit 1; }
+	@test -f $@ || { tail -20 $(POWER_BUILD)/$*/power.log; exit 1; }
+
+power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
+	@$(PYTHON) verify/power/power_ratios.py --build $(POWER_BUILD) --idle-limit $(POWER_IDLE_LIMIT) \
+	    --quarter-limit $(POWER_QUARTER_LIMIT) --annotated-min $(POWER_ANNOTATED_MIN) \
+	    --runs $(foreach run,$(POWER_RUNS),$(run):$(POWER_TEST.$(run)):$(word 1,$(POWER_WINDOW.$(run))):$(word 2,$(POWER_WINDOW.$(run))))
+
+# Flat timing
+FLAT_BUILD := $(CHECKS_BUILD)/flat
+
+# $(call flat_corner_rule,CORNER)
+define flat_corner_rule
+$(FLAT_BUILD)/$(1)/figures.txt: checks-force
+	@$$(call checks_require,$(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_SDC) $(call checks_libs,$(1)) \
+	    $(call checks_top_spef,$(1)) $(call checks_tile_spef,$(1)))
+	@echo 'flat timing: $(1) corner'
+	@rm -rf $(FLAT_BUILD)/$(1)
+	@mkdir -p $(FLAT_BUILD)/$(1)
+	@env FLAT_LIBS="$(call checks_libs,$(1))" FLAT_NETLISTS="$(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST)" \
+	    FLAT_SDC=$(CHECKS_SDC) FLAT_TOP_SPEF=$(call checks_top_spef,$(1)) FLAT_TILE_SPEF=$(call checks_tile_spef,$(1)) \
+	    FLAT_OUT=$(FLAT_BUILD)/$(1) $$(call checks_session,verify/flat/flat_timing.tcl,$(FLAT_BUILD)/$(1)/timing.log) \
+	    || { tail -20 $(FLAT_BUILD)/$(1)/timing.log; exit 1; }
+	@! grep '^ERROR' $(FLAT_BUILD)/$(1)/timing.log
+endef
+$(foreach corner,slow fast,$(eval $(call flat_corner_rule,$(corner))))
+
+flat-timing: $(FLAT_BUILD)/slow/figures.txt $(FLAT_BUILD)/fast/figures.txt
+	@$(PYTHON) verify/flat/flat_check.py --build $(FLAT_BUILD) --insertion-limit $(FLAT_INSERTION_LIMIT) \
+	    --skew-limit $(FLAT_SKEW_LIMIT) --tile-skew-limit $(FLAT_TILE_SKEW_LIMIT)
+
+checks-force:
