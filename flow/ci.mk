@@ -26,8 +26,9 @@ ci-equivalence: rot_tile-equivalence
 ci-early: $(TILE_BUILD)/7_detail_place.def ci-early-top
 	signoff run signoff/rot_tile.toml --early $(TILE_BUILD)/7_detail_place.def --out $(SIGNOFF_OUT)/early_rot_tile
 
-ci-early-top: $(TOP_BUILD)/1_synth.v
-	signoff run signoff/baffin_doa.toml --early $< --out $(SIGNOFF_OUT)/early_baffin_doa
+# The top's constraints are timed against the tile's views at every corner.
+ci-early-top: rot_tile-views $(TOP_BUILD)/1_synth.v
+	signoff run signoff/baffin_doa.toml --early $(TOP_BUILD)/1_synth.v --out $(SIGNOFF_OUT)/early_baffin_doa
 
 # the top's floorplan and scan targets on its placed layout
 ci-top-floorplan: baffin_doa-check
