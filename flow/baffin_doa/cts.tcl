@@ -52,6 +52,26 @@ proc stages {length} {
   expr {max(1, int(ceil($length / $::trunk_spacing)))}
 }
 
+# Clock gates beside their registers
+# Placement leaves a gate near the logic of its enable, which can be far from the registers it clocks, and the
+# tree behind it then spans both. One collector entry gate sat 0.4 ns later than any other group for that. Each
+# gate is moved to the middle of its own clock pins before the tree is built.
+foreach inst [instances_of $clock_gate_cell] {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set points [lmap iterm [$gated getITerms] { expr {[$iterm getIoType] eq "INPUT" ? [centre [$iterm getBBox]] : [continue]} }]
+  if {![llength $points]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set x [mean [lmap point $points { lindex $point 0 }]]
+  set y [mean [lmap point $points { lindex $point 1 }]]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+}
+detailed_placement
+
 # Sinks off the clock net
 set port [$block findBTerm $clock_port]
 set clock_net [$port getNet]
@@ -98,13 +118,38 @@ puts "clock: trunk of $root_stages, $half_stages and $tap_stages buffers to each
 
 # Sinks by branch
 # A tile's clk pin hangs straight on its tap. A sink below the factor memories is in the feed band and hangs on
-# the branch of the nearest tap, every other one on a branch from the root. Each memory has a branch of its own.
+# the branch of the nearest tap, every other one on a branch from the root. Each memory has a branch of its own,
+# and so has each clock gate in the logic band that drives further gates. Behind the logic branch's leaf tree such
+# a gate put its inner gates' registers about 1 ns later than the rest. The reset synchronizer has a branch of its
+# own too, since it is clocked ahead of the rest.
+proc outer_gate {inst} {
+  if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+    return 0
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set synchronizer [dict get [reset_cells] flops]
+
 set feed_top [expr {[[[lindex $factors 0] getBBox] yMin] / double($dbu)}]
 set branch_sinks [dict create]
 foreach sink $sinks {
   set inst [$sink getInst]
   if {$inst in $tiles} {
     [$inst findITerm clk] connect [lindex $tap_nets [lsearch $tiles $inst]]
+    continue
+  }
+  if {$inst in $synchronizer} {
+    dict lappend branch_sinks reset $sink
     continue
   }
   if {$inst in $factors} {
@@ -119,6 +164,8 @@ foreach sink $sinks {
   if {$y < $feed_top} {
     set gaps [lmap tap $tap_locations { expr {abs([lindex $tap 0] - $x)} }]
     dict lappend branch_sinks feed_[lsearch $gaps [tcl::mathfunc::min {*}$gaps]] $sink
+  } elseif {[outer_gate $inst]} {
+    dict lappend branch_sinks outer_[llength [dict keys $branch_sinks outer_*]] $sink
   } else {
     dict lappend branch_sinks logic $sink
   }
@@ -149,15 +196,79 @@ foreach branch [lsort [dict keys $branch_sinks]] {
 }
 global_connect
 
-# Leaf trees
-# The trunk, the branch heads and the memories' chains are ours, so the tree is built on the register branches and
-# on every net behind a clock gate alone.
-set tree_nets {}
+# Register groups
+# A clock net that drives clock gates and registers both is split: the gates stay on it and the registers move
+# behind a buffer of their own. The gates then see no leaf tree in front of them, and each register group can be
+# delayed on its own without moving the gates and groups behind it.
+proc loads_of {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }
+}
+
+proc is_gate {iterm} {
+  expr {[[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell}
+}
+
+proc split_registers {net name} {
+  set gate_pins {}
+  set register_pins {}
+  foreach iterm [loads_of $net] {
+    if {[is_gate $iterm]} {
+      lappend gate_pins $iterm
+    } else {
+      lappend register_pins $iterm
+    }
+  }
+  if {![llength $register_pins]} {
+    return ""
+  }
+  if {![llength $gate_pins]} {
+    return $net
+  }
+  set points [lmap iterm $register_pins { centre [$iterm getBBox] }]
+  set location [list [mean [lmap point $points { lindex $point 0 }]] [mean [lmap point $points { lindex $point 1 }]]]
+  foreach iterm $register_pins {
+    $iterm disconnect
+  }
+  set output [add_buffer $net $::group_buffer $name $location]
+  foreach iterm $register_pins {
+    $iterm connect $output
+  }
+  return $output
+}
+
+set groups [dict create]
+set group_count 0
 dict for {branch net} $branches {
-  if {[string match memory_* $branch] || [string match buffer_* $branch]} {
+  if {[regexp {^(memory_|buffer_|reset)} $branch]} {
     continue
   }
-  lappend tree_nets $net
+  set head [split_registers [$block findNet $net] clock_group_$group_count]
+  incr group_count
+  if {$head ne ""} {
+    dict set groups $branch [$head getName]
+  }
+}
+foreach inst [instances_of $clock_gate_cell] {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set head [split_registers $gated clock_group_$group_count]
+  incr group_count
+  if {$head ne ""} {
+    dict set groups [$inst getName] [$head getName]
+  }
+}
+puts "clock: [dict size $groups] register groups"
+
+# Leaf trees
+# The trunk, the branch heads and the memories' chains are ours, so the tree is built on every other net of the
+# clock: the gate nets and the register groups.
+set tree_nets {}
+dict for {branch net} $branches {
+  if {![regexp {^(memory|buffer)_} $branch]} {
+    lappend tree_nets $net
+  }
 }
 foreach inst [instances_of $clock_gate_cell] {
   set net [[$inst findITerm GCLK] getNet]
@@ -165,6 +276,10 @@ foreach inst [instances_of $clock_gate_cell] {
     lappend tree_nets [$net getName]
   }
 }
+dict for {group net} $groups {
+  lappend tree_nets $net
+}
+set tree_nets [lsort -unique $tree_nets]
 foreach inst $clock_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
@@ -175,9 +290,8 @@ estimate_parasitics -placement
 
 # Delays
 # Buffers go in front of a group of clock pins until the registers behind them reach their target at the slow
-# corner. The tiles' pins are first delayed to the trunk's latency, then every register group (those of a branch
-# that no gate holds, and those behind each clock gate, outer gates first) to the tiles' registers, and each
-# memory to lead the registers beside it by memory_lead. Groups that come later than the target keep their time.
+# corner. The tiles' pins are delayed until the tiles' registers, as their views give them, meet the same target.
+# Each memory then leads the registers beside it by memory_lead. Groups later than the target keep their time.
 proc pad_pins {loads names target location prefix} {
   set step 0.12
   set added 0
@@ -213,75 +327,56 @@ proc pad_pins {loads names target location prefix} {
   return [list $added $now]
 }
 
-proc loads_of {net} {
-  lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }
+# The target is the time by which group_share of the top's registers have their clock, so that a few late
+# collector groups do not set it. The reset's budget counts from the mean, which must stay low.
+set group_means [dict create]
+set by_time {}
+set total 0
+dict for {group net} $groups {
+  lassign [clock_sinks [$block findNet $net] 0] registers
+  set now [lindex [arrival_spread $registers slow] 0]
+  dict set group_means $group $now
+  lappend by_time [list $now [llength $registers]]
+  incr total [llength $registers]
 }
+set covered 0
+foreach entry [lsort -real -index 0 $by_time] {
+  lassign $entry latest count
+  incr covered $count
+  if {$covered >= $group_share * $total} {
+    break
+  }
+}
+set tile_inside [mean [lmap tile $tiles { tile_latency slow [get_property [get_pins "[$tile getName]/clk"] slew_max_rise] }]]
+set target [expr {max($latest, $trunk_latency + $tile_inside)}]
+puts [format "clock: register groups from %.3f to %.3f ns, target %.3f ns" \
+  [tcl::mathfunc::min {*}[dict values $group_means]] [tcl::mathfunc::max {*}[dict values $group_means]] $target]
 
 foreach tile $tiles {
   set pin [$tile findITerm clk]
-  lassign [pad_pins [list $pin] [list [$tile getName]/clk] $trunk_latency [centre [$pin getBBox]] \
+  lassign [pad_pins [list $pin] [list [$tile getName]/clk] [expr {$target - $tile_inside}] [centre [$pin getBBox]] \
     clock_delay_tap_[lsearch $tiles $tile]] added now
   puts [format "clock: %s/clk delayed by %d buffers to %.3f ns" [$tile getName] $added $now]
 }
-set tile_registers {}
-foreach tile $tiles {
-  set pin [get_pins "[$tile getName]/clk"]
-  lappend tile_registers [expr {[clock_arrival $pin slow] + [tile_latency slow [get_property $pin slew_max_rise]]}]
-}
-set target [mean $tile_registers]
-puts [format "clock: tiles' registers at %.3f ns" $target]
 
-dict for {branch net} $branches {
-  if {[regexp {^(memory|buffer)_} $branch]} {
-    continue
-  }
-  set head [$block findNet $net]
-  lassign [clock_sinks $head 0] registers
-  if {[llength $registers]} {
-    lassign [pad_pins [loads_of $head] $registers $target [dict get $anchors $branch] clock_delay_$branch] added now
-    puts [format "clock: branch %s, %d registers without a gate, %d buffers, %.3f ns" $branch \
-      [llength $registers] $added $now]
-  }
-}
-
-# Outer gates first: a gate's depth is the number of gates in front of it.
-proc gate_depth {inst} {
-  set depth 0
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set source [$driver getInst]
-    if {[[$source getMaster] getName] eq $::clock_gate_cell} {
-      incr depth
-    }
-    set input [lindex [lmap iterm [$source getITerms] { expr {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]} }] 0]
-    if {$input eq ""} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return $depth
-}
-set gates [lsort -integer -index 0 [lmap inst [instances_of $clock_gate_cell] { list [gate_depth $inst] $inst }]]
 set padded 0
-foreach entry $gates {
-  set inst [lindex $entry 1]
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} {
-    continue
-  }
-  lassign [clock_sinks $gated 0] registers
-  if {![llength $registers]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  lassign [pad_pins [list $clock_pin] $registers $target [centre [$inst getBBox]] clock_delay_gate_$padded] added
+dict for {group net} $groups {
+  set head [$block findNet $net]
+  set loads [loads_of $head]
+  lassign [clock_sinks $head 0] registers
+  set location [centre [[lindex $loads 0] getBBox]]
+  lassign [pad_pins $loads $registers $target $location clock_delay_group_$padded] added now
   incr padded
 }
-puts "clock: [llength $gates] clock gates measured"
+
+# In scan shift the reset reaches the synchronizer as an ordinary input, which changes right at the registers'
+# mean arrival, and the removal check there failed by up to 84 ps. The synchronizer is therefore clocked reset_lead
+# ahead. Its functional recovery bound ignores the clock, and its release into the other flops gains from the lead.
+set head [$block findNet [dict get $branches reset]]
+lassign [clock_sinks $head] registers
+lassign [pad_pins [loads_of $head] $registers [expr {$target - $reset_lead}] [dict get $anchors reset] \
+  clock_delay_reset] added now
+puts [format "clock: reset synchronizer, %d buffers, %.3f ns" $added $now]
 
 set branch_means [dict create]
 dict for {branch net} $branches {

@@ -15,9 +15,7 @@ routing_layers
 # on them too.
 unset_dont_touch [get_cells clock_*]
 
-# The channels between the factor memories stay a few tracks over the global router's reduced capacity, though
-# every edge has free tracks, so the route is let through and the detailed router settles those edges.
-global_route -allow_congestion -congestion_report_file $reports/5_route_congestion.rpt
+global_route_clean -congestion_report_file $reports/5_route_congestion.rpt
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
   -droute_end_iter 64 -verbose 1
 
@@ -29,6 +27,16 @@ check_placement -verbose
 global_connect
 detailed_route -output_drc $reports/5_route_drc_final.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
   -verbose 1
+check_antennas -report_file $reports/5_route_antenna.txt
+
+# Repair on extracted wires
+# The global route's estimate had left the collector's long paths up to 1.1 ns short once extracted. The clock cells
+# are held again, so that the repair leaves the balanced tree alone.
+set_dont_touch [get_cells clock_*]
+set_case_analysis 0 [get_ports test_mode]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 check_antennas -report_file $reports/5_route_antenna.txt
 
 save_stage 5_route

@@ -68,6 +68,17 @@ foreach inst [concat $tiles $factors $snapshot_buffer $readout_buffer] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# Channels between the factor memories
+# Every wire between the feed band and the logic band crosses the memory row in these gaps, since the memories
+# block Metal1 to Metal4. The placer filled them with the collector's registers and their buffers, and the global
+# route overflowed there, so no cell is placed in them.
+set columns [lsort -real -index 0 [lmap memory $factors { list [[$memory getBBox] xMin] $memory }]]
+for {set index 1} {$index < [llength $columns]} {incr index} {
+  set west [[lindex $columns $index-1 1] getBBox]
+  set east [[lindex $columns $index 1] getBBox]
+  odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+}
+
 # Capture registers
 # Each memory's read data is taken by registers just below its pins; a region holds them within reach.
 foreach memory [concat $factors $snapshot_buffer $readout_buffer] {

@@ -66,7 +66,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $reports/5_congestion_final.rpt
+global_route -end_incremental
+
+# Fresh route
+# The incremental route only patches the nets that the repair touched, so the stage routes once more from scratch,
+# as the detailed route stage will, and stops on any overflow.
+global_route_clean -congestion_report_file $reports/5_congestion_final.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

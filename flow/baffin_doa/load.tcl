@@ -32,6 +32,9 @@ proc load_stage {name {sdc ""} {corners 0}} {
   read_db $::results/$name.odb
   read_sdc [expr {$sdc eq "" ? $::env(FLOW_SDC) : $sdc}]
   source $::env(RC_FILE)
+  # With the extraction rules loaded, the estimates at placement and global route foretell the extracted wires.
+  # The clock tree is balanced on them, so it stays balanced once routed.
+  set_extraction_rules_file $::env(RCX_RULES)
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 }
 

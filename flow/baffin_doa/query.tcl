@@ -80,3 +80,38 @@ proc factor_memories {tiles} {
   }
   return $factors
 }
+
+# Cells that hang on the reset port through buffers and inverters alone: the synchronizer's flops, and the other
+# cells there (the scan bypass)
+proc reset_cells {} {
+  set flops {}
+  set others {}
+  set front [list [[$::block findBTerm $::reset_port] getNet]]
+  for {set hop 0} {$hop < 4 && [llength $front]} {incr hop} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          lappend flops $inst
+        } elseif {[regexp {_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {![[$inst getMaster] isBlock]} {
+          lappend others $inst
+        }
+      }
+    }
+    set front $next
+  }
+  if {![llength $flops]} {
+    error "no flop hangs on $::reset_port"
+  }
+  return [dict create flops [lsort -unique $flops] others [lsort -unique $others]]
+}

@@ -43,6 +43,7 @@ TOP_STAGE_ENV = STAGE_DIR=$(TOP_BUILD) \
     FLOW_SDC=$(TOP_BUILD)/flow.sdc \
     SIGNOFF_SDC=$(TOP_SDC) \
     RC_FILE=$(TOP_RC_FILE) \
+    RCX_RULES=$(TOP_RCX_RULES) \
     NETLIST=$(TOP_BUILD)/1_synth.v \
     PLAN_TCL=$(TOP_BUILD)/floorplan_plan.tcl
 
@@ -106,7 +107,8 @@ $(TOP_BUILD)/3_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_global_place.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON)
 	$(call top_stage,3_scan,scan_stitch.tcl)
 
-$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/detail_place.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/detail_place.tcl \
+    $(TOP_FLOW)/query.tcl $(TOP_COMMON)
 	$(call top_stage,3_place,detail_place.tcl)
 
 $(TOP_BUILD)/reports/3_place_timing.txt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/report.tcl $(TOP_COMMON) $(TOP_SDC)
@@ -137,7 +139,7 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/5_route.odb $(
 
 $(TOP_BUILD)/reports/6_final_timing.txt: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/clock.tcl \
     $(TOP_COMMON) $(TOP_SDC)
-	RCX_RULES=$(TOP_RCX_RULES) $(call top_stage,6_final_report,final_report.tcl)
+	$(call top_stage,6_final_report,final_report.tcl)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/merge_gds.py $(TOP_TILE_GDS)
 	python3 $(TOP_FLOW)/merge_gds.py --def $< --top baffin_doa --lef $(TOP_TECH_LEF) --lef $(TOP_CELL_LEF) \
