@@ -34,6 +34,8 @@ name = "rot_tile"
 lef = "build/baffin_doa/rot_tile.lef"
 gds = "build/rot_tile/6_final.gds"
 lib = { slow = "build/rot_tile/views/rot_tile_slow.lib", typical = "build/rot_tile/views/rot_tile_typical.lib", fast = "build/rot_tile/views/rot_tile_fast.lib" }
+# the tile's own sign-off run on this GDS, from make rot_tile-signoff
+report = "build/rot_tile/signoff/report.json"
 
 # The top has over 10,000 cells and a die of 7.7 mm2, on which the extra rules take over an hour on one core.
 # They are left out as at a release, and the main rules run in full.
