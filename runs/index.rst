@@ -110,3 +110,33 @@ the adjusted capacity. Area is standard-cell area.
      - 0
      - 519,973
      - top first sign-off
+   * - 008
+     - top
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top balanced groups
+   * - 009
+     - top
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - top channels
+   * - 010
+     - top
+     - sign-off
+     - +0.023
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 493,582
+     - top timing, reset, sign-off

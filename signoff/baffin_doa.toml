@@ -60,3 +60,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# outline at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 3916.08
+max = 3916.08
+
+[[goal]]
+figure = "die_height_um"
+min = 1958.04
+max = 1958.04

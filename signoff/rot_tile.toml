@@ -109,3 +109,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# outline at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 790.08
+max = 790.08
+
+[[goal]]
+figure = "die_height_um"
+min = 884.52
+max = 884.52
