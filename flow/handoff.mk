@@ -20,3 +20,8 @@ $(HANDOFF_DIR)/baffin_doa_fast.lib: $(HANDOFF_DIR)/baffin_doa_slow.lib
 $(HANDOFF_DIR)/baffin_doa.gds: $(TOP_BUILD)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# The README's small picture of the final layout
+.PHONY: layout-picture
+layout-picture: $(TOP_BUILD)/reports/layout.png
+	convert $< -resize 800x -colors 64 -strip doc/images/baffin_doa.png
