@@ -140,3 +140,23 @@ the adjusted capacity. Area is standard-cell area.
      - 0
      - 493,582
      - top timing, reset, sign-off
+   * - 011
+     - both
+     - RTL freeze
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - RTL freeze
+   * - 012
+     - both
+     - release sign-off
+     - +0.609 / +0.023
+     - 0 / 0
+     - +0.047 / +0.039
+     - 0
+     - 0
+     - 444,161 / 493,582
+     - release sign-off
