@@ -9,35 +9,21 @@ proc clock_arrival {pin corner} {
   error "no rising clock arrival at [get_full_name $pin] ($corner)"
 }
 
-# The tile's own insertion, midway between the shortest and the longest clock tree path that its Liberty view
-# gives at the slew on its clock pin
-proc tile_latency {corner slew} {
-  set role [expr {$corner eq "slow" ? "SLOW_LIBS" : "FAST_LIBS"}]
-  set view [lsearch -inline -glob $::env($role) *$::tile_master*]
-  set channel [open $view]
+# The tile's own insertion at a corner, as its sign-off measured it (mean arrival at its registers, derated)
+# The middle of the view's clock tree paths reads about 0.4 ns less at the slow corner, and a tree balanced to it
+# put the tiles' registers that much later than the top's in flat timing.
+proc tile_latency {corner} {
+  if {![info exists ::env(TILE_REPORT)] || ![file exists $::env(TILE_REPORT)]} {
+    error "the tile's sign-off report is missing: run rot_tile-signoff first"
+  }
+  set report $::env(TILE_REPORT)
+  set channel [open $report]
   set text [read $channel]
   close $channel
-  set sum 0.0
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind" $text]
-    if {$at < 0} {
-      error "$view has no $kind"
-    }
-    regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} [string range $text $at end] -> template values
-    set table [string first "lu_table_template($template)" $text]
-    regexp {index_1\("([^"]+)"\)} [string range $text $table end] -> index
-    set sum [expr {$sum + [interpolate [split $index ,] [split $values ,] $slew]}]
+  if {![regexp "\"clock_arrival_clk_func_${corner}_\[^\"\]*_ns\": (\[-0-9.eE+\]+)" $text -> latency]} {
+    error "$report gives no clock arrival at the $corner corner"
   }
-  return [expr {$sum / 2}]
-}
-
-proc interpolate {xs ys x} {
-  for {set i 1} {$i < [llength $xs] - 1 && [lindex $xs $i] < $x} {incr i} {}
-  set x0 [lindex $xs $i-1]
-  set x1 [lindex $xs $i]
-  set y0 [lindex $ys $i-1]
-  set y1 [lindex $ys $i]
-  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+  return $latency
 }
 
 # Register clock pins and memory clock pins behind a clock net, through buffers, inverters and, unless told
@@ -86,7 +72,7 @@ proc arrival_spread {names corner} {
   list [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
-# Clock report: tile pins, the tiles' registers as their views give them, and each branch of the top
+# Clock report: tile pins, the tiles' registers as their sign-off gives them, and each branch of the top
 proc report_clock_structure {file branches tiles} {
   set channel [open $file w]
   foreach corner {slow fast} {
@@ -97,13 +83,14 @@ proc report_clock_structure {file branches tiles} {
       set pin [get_pins "[$tile getName]/clk"]
       set at [clock_arrival $pin $corner]
       set slew [get_property $pin slew_max_rise]
-      set inside [tile_latency $corner $slew]
+      set inside [tile_latency $corner]
       lappend tile_pins $at
       lappend tile_registers [expr {$at + $inside}]
-      puts $channel [format "  tile %-22s clk pin %.3f ns, slew %.3f ns, registers at %.3f ns (view %.3f)" \
+      puts $channel [format "  tile %-22s clk pin %.3f ns, slew %.3f ns, registers at %.3f ns (tile %.3f)" \
         [$tile getName] $at $slew [expr {$at + $inside}] $inside]
     }
     set all_registers {}
+    set memory_times {}
     dict for {branch net} $branches {
       lassign [clock_sinks [[ord::get_db_block] findNet $net]] registers memories
       if {[llength $registers]} {
@@ -113,16 +100,17 @@ proc report_clock_structure {file branches tiles} {
           [llength $registers] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
       }
       foreach name $memories {
-        puts $channel [format "  branch %-10s memory clock %s at %.3f ns" $branch $name \
-          [clock_arrival [get_pins $name] $corner]]
+        set at [clock_arrival [get_pins $name] $corner]
+        lappend memory_times $at
+        puts $channel [format "  branch %-10s memory clock %s at %.3f ns" $branch $name $at]
       }
     }
     set tile_skew [expr {[tcl::mathfunc::max {*}$tile_pins] - [tcl::mathfunc::min {*}$tile_pins]}]
-    set everything [concat $all_registers $tile_registers]
+    set everything [concat $all_registers $tile_registers $memory_times]
     puts $channel [format "  tile-to-tile skew at the clk pins %.3f ns" $tile_skew]
     puts $channel [format "  top registers from %.3f to %.3f ns, skew %.3f ns" [tcl::mathfunc::min {*}$all_registers] \
       [tcl::mathfunc::max {*}$all_registers] [expr {[tcl::mathfunc::max {*}$all_registers] - [tcl::mathfunc::min {*}$all_registers]}]]
-    puts $channel [format "  flat, with the tiles' registers: latest %.3f ns, skew %.3f ns" [tcl::mathfunc::max {*}$everything] \
+    puts $channel [format "  flat, with the tiles' registers and the memories: latest %.3f ns, skew %.3f ns" [tcl::mathfunc::max {*}$everything] \
       [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]]
   }
   close $channel

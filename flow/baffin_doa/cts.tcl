@@ -52,10 +52,14 @@ proc stages {length} {
   expr {max(1, int(ceil($length / $::trunk_spacing)))}
 }
 
+set feed_top [expr {[[[lindex $factors 0] getBBox] yMin] / double($dbu)}]
+
 # Clock gates beside their registers
 # Placement leaves a gate near the logic of its enable, which can be far from the registers it clocks, and the
 # tree behind it then spans both. One collector entry gate sat 0.4 ns later than any other group for that. Each
-# gate is moved to the middle of its own clock pins before the tree is built.
+# gate is moved to the middle of its own clock pins before the tree is built. Where those lie on both sides of the
+# memory row, the side with more of them counts. Placed between the two, another entry gate got a tree of six
+# levels through a channel, 0.45 ns after the target.
 foreach inst [instances_of $clock_gate_cell] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} {
@@ -64,6 +68,11 @@ foreach inst [instances_of $clock_gate_cell] {
   set points [lmap iterm [$gated getITerms] { expr {[$iterm getIoType] eq "INPUT" ? [centre [$iterm getBBox]] : [continue]} }]
   if {![llength $points]} {
     continue
+  }
+  set below [lmap point $points { expr {[lindex $point 1] < $feed_top ? $point : [continue]} }]
+  set above [lmap point $points { expr {[lindex $point 1] >= $feed_top ? $point : [continue]} }]
+  if {[llength $below] && [llength $above]} {
+    set points [expr {[llength $below] > [llength $above] ? $below : $above}]
   }
   set master [$inst getMaster]
   set x [mean [lmap point $points { lindex $point 0 }]]
@@ -140,7 +149,6 @@ proc outer_gate {inst} {
 
 set synchronizer [dict get [reset_cells] flops]
 
-set feed_top [expr {[[[lindex $factors 0] getBBox] yMin] / double($dbu)}]
 set branch_sinks [dict create]
 foreach sink $sinks {
   set inst [$sink getInst]
@@ -347,8 +355,9 @@ foreach entry [lsort -real -index 0 $by_time] {
     break
   }
 }
-set tile_inside [mean [lmap tile $tiles { tile_latency slow [get_property [get_pins "[$tile getName]/clk"] slew_max_rise] }]]
-set target [expr {max($latest, $trunk_latency + $tile_inside)}]
+set tile_inside [tile_latency slow]
+set trunk_end [tcl::mathfunc::max {*}[lmap tile $tiles { clock_arrival [get_pins "[$tile getName]/clk"] slow }]]
+set target [expr {max($latest, $trunk_end + $tile_inside)}]
 puts [format "clock: register groups from %.3f to %.3f ns, target %.3f ns" \
   [tcl::mathfunc::min {*}[dict values $group_means]] [tcl::mathfunc::max {*}[dict values $group_means]] $target]
 
@@ -372,6 +381,7 @@ dict for {group net} $groups {
 # In scan shift the reset reaches the synchronizer as an ordinary input, which changes right at the registers'
 # mean arrival, and the removal check there failed by up to 84 ps. The synchronizer is therefore clocked reset_lead
 # ahead. Its functional recovery bound ignores the clock, and its release into the other flops gains from the lead.
+# A delay on rst_n in front of its reset pins met removal too, but took the recovery bound 46 ps below zero.
 set head [$block findNet [dict get $branches reset]]
 lassign [clock_sinks $head] registers
 lassign [pad_pins [loads_of $head] $registers [expr {$target - $reset_lead}] [dict get $anchors reset] \

@@ -24,6 +24,9 @@ TOP_TILE_LEF := $(TOP_BUILD)/rot_tile.lef
 TOP_TILE_LIB ?= $(wildcard $(TOP_TILE_VIEWS)/rot_tile_slow.lib)
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/rot_tile_fast.lib
 
+# The clock tree takes the tile's insertion from the tile's own sign-off, so rot_tile-signoff must have run.
+TOP_TILE_REPORT ?= build/rot_tile/signoff/report.json
+
 # Synthesis
 TOP_RTL := rtl/baffin_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/tile/rot_tile.sv
 TOP_SDC := constraints/baffin_doa/func.sdc
@@ -45,7 +48,8 @@ TOP_STAGE_ENV = STAGE_DIR=$(TOP_BUILD) \
     RC_FILE=$(TOP_RC_FILE) \
     RCX_RULES=$(TOP_RCX_RULES) \
     NETLIST=$(TOP_BUILD)/1_synth.v \
-    PLAN_TCL=$(TOP_BUILD)/floorplan_plan.tcl
+    PLAN_TCL=$(TOP_BUILD)/floorplan_plan.tcl \
+    TILE_REPORT=$(TOP_TILE_REPORT)
 
 TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(TOP_BUILD)/flow.sdc
 
@@ -116,7 +120,7 @@ $(TOP_BUILD)/reports/3_place_timing.txt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/re
 
 # Clock tree and repair at both corners
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/query.tcl \
-    $(TOP_COMMON) $(TOP_TILE_FAST_LIB)
+    $(TOP_COMMON) $(TOP_TILE_FAST_LIB) $(TOP_TILE_REPORT)
 	$(call top_stage,4_cts,cts.tcl)
 
 # Routing
@@ -138,7 +142,7 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/5_route.odb $(
 	$(call top_stage,6_final,final.tcl)
 
 $(TOP_BUILD)/reports/6_final_timing.txt: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/clock.tcl \
-    $(TOP_COMMON) $(TOP_SDC)
+    $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_REPORT)
 	$(call top_stage,6_final_report,final_report.tcl)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/merge_gds.py $(TOP_TILE_GDS)

@@ -55,7 +55,6 @@ set memory_lead 0.25
 set group_share 0.97
 set reset_port rst_n
 set reset_lead 0.3
-set trunk_latency 2.0
 
 # Repair
 # Sign-off times the slow corner on about 11% more RC than the nominal rules that the flow extracts with, and the
