@@ -78,9 +78,8 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - Every top sink hangs on a branch delayed to match the tile's internal
        insertion, and each SRAM leads its registers by 0.2 to 0.3 ns.
      - Flat timing (``make flat-timing``) at slow and fast over all flops and
-       the six SRAM clock pins: insertion 2.85 to 4.15 ns and neighbouring
-       tiles within 0.09 ns hold, but the flat skew of 0.96 ns is still over
-       0.7 ns (listed as open).
+       the six SRAM clock pins: insertion 2.95 to 3.93 ns, flat skew 0.63 ns,
+       neighbouring tiles within 0.10 ns, hold met on the feed paths.
    * - 8
      - The insertion split of 2.3 + 2.1 ns becomes 4.62 ns with the 5% late
        derate, over the 4.6 ns limit.
@@ -88,7 +87,7 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - Budgets are arrivals before derate: trunk 2.1 ns, tile 2.0 ns
        (4.31 ns derated).
      - The tile's clock latency from its own sign-off (1.72 ns) and the flat
-       latest arrival, 4.15 ns with the late derate.
+       latest arrival, 3.93 ns with the late derate.
    * - 9
      - The residual crossing had no hold budget; at the fast corner its
        flop-to-flop slack went negative with 0.15 ns of skew.
@@ -97,7 +96,7 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
        input delay 0.3 ns before the mean arrival, so the tile adds the hold
        delay behind them.
      - The tile's functional constraints; flat hold over all 348 crossing
-       bits, worst +0.398 ns at the fast corner.
+       bits, worst +0.437 ns at the fast corner.
    * - 10
      - Four tiles of 830 um and three channels of 40 um left 8.5 um west of
        tile 0 for the 53-wire snapshot feed.

@@ -160,3 +160,23 @@ the adjusted capacity. Area is standard-cell area.
      - 0
      - 444,161 / 493,582
      - release sign-off
+   * - 013
+     - top
+     - sign-off timing
+     - +0.197
+     - 0
+     - +0.034
+     - 0
+     - 
+     - 
+     - top flat skew
+   * - 014
+     - both
+     - release sign-off
+     - +0.609 / +0.197
+     - 0 / 0
+     - +0.047 / +0.034
+     - 0
+     - 0
+     - 444,161 / 502,768
+     - release sign-off, second

@@ -10,11 +10,11 @@ baffin_doa,core_area_um2,7.48973e+06
 baffin_doa,die_area_um2,7.66784e+06
 baffin_doa,excepted_endpoints,6
 baffin_doa,exceptions,6
-baffin_doa,hold_slack_ns,0.039378
+baffin_doa,hold_slack_ns,0.034003
 baffin_doa,max_delays_ns,8.5
 baffin_doa,period_ns,8.5
 baffin_doa,power_mw,145.649
-baffin_doa,setup_slack_ns,0.022873
+baffin_doa,setup_slack_ns,0.196973
 baffin_doa,synth_cells,12305
 baffin_doa,timed_endpoints,23723
 baffin_doa,wire_length_um,1.98179e+06
