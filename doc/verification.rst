@@ -65,8 +65,8 @@ Coverage and mutants
 
 The sign-off command measures line and branch coverage over all runs (above
 90% at both levels) and draws mutants. The testbench catches 25 of 30 drawn
-mutants at the top and 23 of 30 at the tile, against 26 needed, and the
-control mutants pass at both. The survivors that are left are listed, since
+mutants at the top and 24 of 30 at the tile, against 26 needed, and the
+control mutants pass at both (20 and 18 of 20). The survivors that are left are listed, since
 no run within the interface can reach them:
 
 * Lost resets of pipeline valid and control registers. The clock gates open
