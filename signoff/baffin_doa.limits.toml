@@ -67,3 +67,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_update"
 max = 10.0
+
+# outline at RTL freeze: 3916.08 x 1958.04 um, 2:1, top at 52%
+[[goal]]
+figure = "die_area_um2"
+min = 7590000
+max = 7668000

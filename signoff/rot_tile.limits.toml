@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 790.08 x 884.52 um, at 58%
+[[goal]]
+figure = "die_area_um2"
+min = 692000
+max = 699000
