@@ -128,9 +128,18 @@ rot_tile-check: $(TILE_BUILD)/7_detail_place.odb
 # session of its own.
 TILE_ABSTRACT_STAGE ?= 12_final
 
-$(TILE_BUILD)/views/rot_tile.lef $(TILE_BUILD)/views/rot_tile_slow.lib &: \
+$(TILE_BUILD)/views/rot_tile_written.lef $(TILE_BUILD)/views/rot_tile_slow.lib &: \
         $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE).odb $(TILE_BUILD)/abstract.sdc flow/rot_tile/abstract.tcl
 	@$(call tile_run,abstract_slow,ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=slow,abstract.tcl)
+
+# The abstract writer covers each layer over the pins too, so the view build
+# opens a lane from the edge to each signal pin, and checks that every pin can
+# be reached on its layer.
+$(TILE_BUILD)/views/rot_tile.lef: $(TILE_BUILD)/views/rot_tile_written.lef flow/common/abstract_lanes.py \
+        verify/abstract/check_abstract.py
+	@$(PYTHON) flow/common/abstract_lanes.py $< $@.new --margin $(ABSTRACT_LANE_MARGIN)
+	@$(PYTHON) verify/abstract/check_abstract.py --tech $(TECH_LEF) $@.new
+	@mv $@.new $@
 
 $(TILE_BUILD)/views/rot_tile_typical.lib: $(TILE_BUILD)/views/rot_tile_slow.lib
 	@$(call tile_run,abstract_typical,ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=typical,abstract.tcl)

@@ -3,7 +3,14 @@
 .PHONY: handoff
 HANDOFF_DIR := build/handoff
 
-handoff: $(HANDOFF_DIR)/baffin_doa.gds $(HANDOFF_DIR)/baffin_doa_fast.lib
+handoff: $(HANDOFF_DIR)/baffin_doa.gds $(HANDOFF_DIR)/baffin_doa_fast.lib $(HANDOFF_DIR)/baffin_doa.lef
+
+# The abstract with a lane from the edge to each signal pin, checked pin by pin
+$(HANDOFF_DIR)/baffin_doa.lef: $(HANDOFF_DIR)/baffin_doa_slow.lib flow/common/abstract_lanes.py \
+        verify/abstract/check_abstract.py
+	$(PYTHON) flow/common/abstract_lanes.py $(HANDOFF_DIR)/baffin_doa_written.lef $@.new --margin $(ABSTRACT_LANE_MARGIN)
+	$(PYTHON) verify/abstract/check_abstract.py --tech $(TOP_TECH_LEF) $@.new
+	mv $@.new $@
 
 $(HANDOFF_DIR)/baffin_doa.sdc: $(TOP_SDC)
 	mkdir -p $(HANDOFF_DIR)

@@ -27,11 +27,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The layout is made with a copy of the tile's LEF whose obstructions leave a lane to each pin, because the
-# abstract covers the pins too and every wire to them would short. Pins, size and views are the tile's own.
+# The tile's views as its view build wrote them; its abstract leaves a lane from the edge to each signal pin.
 [[macro]]
 name = "rot_tile"
-lef = "build/baffin_doa/rot_tile.lef"
+lef = "build/rot_tile/views/rot_tile.lef"
 gds = "build/rot_tile/6_final.gds"
 lib = { slow = "build/rot_tile/views/rot_tile_slow.lib", typical = "build/rot_tile/views/rot_tile_typical.lib", fast = "build/rot_tile/views/rot_tile_fast.lib" }
 # the tile's own sign-off run on this GDS, from make rot_tile-signoff

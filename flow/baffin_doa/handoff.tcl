@@ -25,6 +25,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_timing_model -library_name baffin_doa_$corner $views/baffin_doa_$corner.lib
 write_spef $views/baffin_doa_$corner.spef
 if {$corner eq "slow"} {
-  write_abstract_lef $views/baffin_doa.lef
+  # Each layer in use is covered whole; the view build then opens the lanes to
+  # the pins (abstract_lanes.py), as for the tile.
+  write_abstract_lef -bloat_occupied_layers $views/baffin_doa_written.lef
   write_verilog $views/baffin_doa.v
 }

@@ -16,11 +16,10 @@ TOP_FAST_LIBS := $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.li
 TOP_RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # The routed tile's views come from rot_tile-views. They are read where they lie and stamped by content, so that
-# the top's stages never start the tile's flow. The layout takes a copy of its LEF whose obstructions leave the
-# pins free (tile_lef.py).
+# the top's stages never start the tile's flow. The top routes against the tile's abstract as the view build
+# wrote it.
 TOP_TILE_VIEWS ?= build/rot_tile/views
-TOP_TILE_ABSTRACT ?= $(TOP_TILE_VIEWS)/rot_tile.lef
-TOP_TILE_LEF := $(TOP_BUILD)/rot_tile.lef
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/rot_tile.lef
 TOP_TILE_LIB ?= $(wildcard $(TOP_TILE_VIEWS)/rot_tile_slow.lib)
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/rot_tile_fast.lib
 
@@ -73,9 +72,6 @@ baffin_doa-check: $(TOP_BUILD)/3_place.def $(TOP_BUILD)/1_synth.v
 
 $(TOP_BUILD)/logs:
 	mkdir -p $@ $(TOP_BUILD)/reports
-
-$(TOP_TILE_LEF): $(TOP_TILE_ABSTRACT) $(TOP_FLOW)/tile_lef.py | $(TOP_BUILD)/logs
-	python3 $(TOP_FLOW)/tile_lef.py $< $@
 
 $(TOP_BUILD)/tile_views.stamp: $(TOP_TILE_LEF) FORCE | $(TOP_BUILD)/logs
 	@python3 flow/common/stamp.py $@ --set 'TOP_TILE_LEF=$(TOP_TILE_LEF)' --set 'TOP_TILE_LIB=$(TOP_TILE_LIB)' \

@@ -34,5 +34,7 @@ if {$number >= 10} {
 file mkdir $views
 write_timing_model -library_name rot_tile_$corner $views/rot_tile_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/rot_tile.lef
+    # Each layer in use is covered whole; the view build then opens the lanes to
+    # the pins (abstract_lanes.py).
+    write_abstract_lef -bloat_occupied_layers $views/rot_tile_written.lef
 }

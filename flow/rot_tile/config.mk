@@ -67,6 +67,11 @@ CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gd
 SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
+# views: a lane to each pin is the pin's layer's spacing to a wide shape
+# (0.24 um on Metal2 to Metal4) plus half its minimum wire width (0.10 um)
+# wider than the pin on each side
+ABSTRACT_LANE_MARGIN := 0.34
+
 # what the stage scripts see
 TILE_SETTINGS := TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM_LEF RC_FILE RCX_RULES \
     CORE_UTILIZATION DIE_WIDTH DIE_WIDTH_MIN DIE_WIDTH_MAX PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL \
