@@ -87,7 +87,7 @@ proc reset_cells {} {
   set flops {}
   set others {}
   set front [list [[$::block findBTerm $::reset_port] getNet]]
-  for {set hop 0} {$hop < 4 && [llength $front]} {incr hop} {
+  for {set hop 0} {$hop < 16 && [llength $front]} {incr hop} {
     set next {}
     foreach net $front {
       foreach iterm [$net getITerms] {
