@@ -117,7 +117,8 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/12_final.odb flow/common/def2gds.py
 	    > $(TILE_BUILD)/logs/6_final_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_final_gds.log; exit 1; }
 
 # reports of a stage
-$(TILE_BUILD)/reports/%.summary.txt: $(TILE_BUILD)/%.odb flow/rot_tile/report.tcl flow/rot_tile/routing_layers.tcl | $(TILE_BUILD)/reports
+$(TILE_BUILD)/reports/%.summary.txt: $(TILE_BUILD)/%.odb flow/rot_tile/report.tcl flow/rot_tile/routing_layers.tcl \
+    flow/common/parasitics.tcl | $(TILE_BUILD)/reports
 	@$(call tile_run,report_$*,REPORT_STAGE=$*,report.tcl)
 	@head -4 $@
 
@@ -129,7 +130,8 @@ rot_tile-check: $(TILE_BUILD)/7_detail_place.odb
 TILE_ABSTRACT_STAGE ?= 12_final
 
 $(TILE_BUILD)/views/rot_tile_written.lef $(TILE_BUILD)/views/rot_tile_slow.lib &: \
-        $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE).odb $(TILE_BUILD)/abstract.sdc flow/rot_tile/abstract.tcl
+        $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE).odb $(TILE_BUILD)/abstract.sdc flow/rot_tile/abstract.tcl \
+        flow/common/parasitics.tcl
 	@$(call tile_run,abstract_slow,ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=slow,abstract.tcl)
 
 # The abstract writer covers each layer over the pins too, so the view build

@@ -6,10 +6,13 @@ load_stage 6_final $::env(SIGNOFF_SDC) 1
 source $flow_dir/query.tcl
 source $flow_dir/clock.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source $flow_dir/../common/parasitics.tcl
+set reports $results/reports
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_extracted_wires $reports/6_final_slow.spef slow -corner slow
+read_extracted_wires $reports/6_final_fast.spef fast -corner fast
 
 set block [ord::get_db_block]
-set reports $results/reports
 set summary [open $reports/6_final_timing.txt w]
 foreach corner {slow fast} {
   puts $summary [format "%s: worst setup slack %.3f ns, total %.3f ns; worst hold slack %.3f ns, total %.3f ns" $corner \

@@ -25,13 +25,15 @@ if {$number >= 8} {
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+file mkdir $views
 if {$number >= 10} {
+    source flow/common/parasitics.tcl
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    read_extracted_wires $views/rot_tile_$corner.spef $corner
 } else {
     estimate_parasitics -placement
 }
 
-file mkdir $views
 write_timing_model -library_name rot_tile_$corner $views/rot_tile_$corner.lib
 if {$corner eq "slow"} {
     # Each layer in use is covered whole; the view build then opens the lanes to

@@ -15,7 +15,10 @@ if {$number >= 8} {
 load_stage $stage
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {$number >= 10} {
+    source flow/common/parasitics.tcl
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    read_extracted_wires $reports/$stage.slow.spef slow -corner slow
+    read_extracted_wires $reports/$stage.fast.spef fast -corner fast
 } elseif {$number >= 9} {
     source flow/rot_tile/routing_layers.tcl
     global_route -allow_congestion
