@@ -395,6 +395,39 @@ dict for {branch net} $branches {
     dict set branch_means $branch [lindex [arrival_spread $registers slow] 0]
   }
 }
+# A memory's inputs need 0.3 to 0.4 ns of hold at the fast corner. Led only against the registers beside it, the
+# readout buffer ended 0.13 ns after the registers that write it, and the memories took 178 chains of hold cells.
+# Each memory therefore also leads the earliest register or tile that drives its inputs by memory_input_lead. Its
+# inputs had over 4.6 ns of setup slack and its read paths 1.1 ns, and both gain or lose only that lead.
+proc input_launch {memory_pins corner} {
+  set inputs {}
+  foreach name $memory_pins {
+    set memory [get_cells -of_objects [get_pins $name]]
+    foreach pin [get_pins -of_objects $memory -filter "direction==input"] {
+      if {[get_full_name $pin] ne $name} {
+        lappend inputs $pin
+      }
+    }
+  }
+  # Tied inputs are start points too, and only the tiles' and the registers' clock pins count.
+  set times {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set cell [get_cells -of_objects $start]
+    if {$cell eq ""} {
+      continue
+    }
+    if {[get_property $cell ref_name] eq "rot_tile"} {
+      lappend times [expr {[clock_arrival $start $corner] + [tile_latency $corner]}]
+    } elseif {[get_property $start name] eq "CLK" && ![string match RM_* [get_property $cell ref_name]]} {
+      lappend times [clock_arrival $start $corner]
+    }
+  }
+  if {![llength $times]} {
+    error "no register drives the inputs of $memory_pins"
+  }
+  tcl::mathfunc::min {*}$times
+}
+
 dict for {branch net} $branches {
   if {[regexp {^memory_(\d)$} $branch -> index]} {
     set beside [dict get $branch_means feed_$index]
@@ -405,9 +438,11 @@ dict for {branch net} $branches {
   }
   set head [$block findNet $net]
   lassign [clock_sinks $head] registers pins
-  lassign [pad_pins [loads_of $head] $pins [expr {$beside - $memory_lead}] [dict get $anchors $branch] \
-    clock_delay_$branch] added now
-  puts [format "clock: memory branch %s, %d buffers, %.3f ns against %.3f ns beside" $branch $added $now $beside]
+  set launch [input_launch $pins slow]
+  set target [expr {min($beside - $memory_lead, $launch - $memory_input_lead)}]
+  lassign [pad_pins [loads_of $head] $pins $target [dict get $anchors $branch] clock_delay_$branch] added now
+  puts [format "clock: memory branch %s, %d buffers, %.3f ns against %.3f ns beside and %.3f ns at its inputs" \
+    $branch $added $now $beside $launch]
 }
 global_connect
 detailed_placement

@@ -104,7 +104,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan_plan.tcl $(TOP_FLOW)/floorp
 $(TOP_BUILD)/3_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global_place.tcl $(TOP_COMMON)
 	$(call top_stage,3_global_place,global_place.tcl)
 
-$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_global_place.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_global_place.odb $(TOP_FLOW)/scan_stitch.tcl flow/common/scan_order.py \
+    $(TOP_COMMON)
 	$(call top_stage,3_scan,scan_stitch.tcl)
 
 $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/detail_place.tcl \
@@ -137,7 +138,7 @@ TOP_TILE_GDS ?= build/rot_tile/6_final.gds
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_COMMON)
 	$(call top_stage,6_final,final.tcl)
 
-$(TOP_BUILD)/reports/6_final_timing.txt: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/clock.tcl \
+$(TOP_BUILD)/reports/6_final_timing.txt: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/final_report.tcl flow/common/parasitics.tcl $(TOP_FLOW)/clock.tcl \
     $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_REPORT)
 	$(call top_stage,6_final_report,final_report.tcl)
 

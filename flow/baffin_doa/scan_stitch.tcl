@@ -6,20 +6,48 @@ load_stage 3_global_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
-set band [expr {round(60.0 * $dbu)}]
 set twins [lmap pair $scan_flops { lindex [split $pair :] 1 }]
 
-# Serpentine order in bands of 60 um from the south, each band starting at the east where the chain ports are
-set flops {}
+# Order
+# A hop between registers of different clock gates crosses two branches of the tree. At the fast corner such hops
+# took nearly all the hold cells of the shift paths (1,062 of 2,934 hops, against 2 of 1,861 inside one gate's
+# group), so the order stays inside a gate's group unless that costs over scan_group_penalty of wire.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "scan: [$inst getName] has no clock"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+set listing [open $results/scan_flops.txt w]
+set by_name [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $twins} {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? $x : -$x}]
-    lappend flops [list $row $key $inst]
+    puts $listing [format "%s %.3f %.3f %s" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [clock_group $inst]]
+    dict set by_name [$inst getName] $inst
   }
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+close $listing
+
+# The chains start at the east edge, where their ports are.
+set start_box [[lindex [[$block findBTerm "scan_in\[[lindex $scan_chains 0]\]"] getBPins] 0] getBBox]
+puts [exec python3 $flow_dir/../common/scan_order.py $results/scan_flops.txt $results/scan_order.txt \
+  --start [expr {double([$start_box xMin]) / $dbu}] [expr {double([$start_box yMin]) / $dbu}] \
+  --penalty $scan_group_penalty]
+set flops {}
+set channel [open $results/scan_order.txt]
+foreach name [split [string trim [read $channel]] \n] {
+  lappend flops [list 0 0 [dict get $by_name $name]]
+}
+close $channel
 set count [llength $flops]
 if {$count < [llength $scan_chains]} {
   error "scan: only $count scan flops for [llength $scan_chains] chains"

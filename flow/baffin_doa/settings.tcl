@@ -52,6 +52,7 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cluster_size 8
 set cluster_diameter 60.0
 set memory_lead 0.25
+set memory_input_lead 1.2
 set group_share 0.97
 set reset_port rst_n
 set reset_lead 0.3
@@ -76,3 +77,4 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # Scan
 set scan_chains {16 17 18 19}
 set scan_flops {sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2}
+set scan_group_penalty 100.0
