@@ -120,3 +120,22 @@ max = 790.08
 figure = "die_height_um"
 min = 884.52
 max = 884.52
+
+# the tile alone at its own ports, from the tile's sections of the specification
+[[extra_bench]]
+top = "rot_tile_tb"
+files = ["tb/rot_tile_tb.sv"]
+plusargs = [
+  "+case=load_tile0",
+  "+case=load_tile1",
+  "+case=load_tile2",
+  "+case=load_tile3",
+  "+case=reset_tile0 +verilator+rand+reset+2 +verilator+seed+11 +seed=11",
+  "+case=reset_tile1 +verilator+rand+reset+2 +verilator+seed+12 +seed=12",
+  "+case=reset_tile2 +verilator+rand+reset+2 +verilator+seed+13 +seed=13",
+  "+case=reset_tile3 +verilator+rand+reset+2 +verilator+seed+14 +seed=14",
+  "+case=sparse_tile1 +verilator+rand+reset+2 +verilator+seed+15 +seed=15",
+  "+case=edges_tile2",
+  "+case=edges_tile0 +verilator+rand+reset+2 +verilator+seed+16 +seed=16",
+  "+case=edges_tile3",
+]
