@@ -22,8 +22,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+source $flow_dir/../common/parasitics.tcl
+read_extracted_wires $views/baffin_doa_$corner.spef $corner
 write_timing_model -library_name baffin_doa_$corner $views/baffin_doa_$corner.lib
-write_spef $views/baffin_doa_$corner.spef
 if {$corner eq "slow"} {
   # Each layer in use is covered whole; the view build then opens the lanes to
   # the pins (abstract_lanes.py), as for the tile.
