@@ -396,9 +396,9 @@ dict for {branch net} $branches {
   }
 }
 # A memory's inputs need 0.3 to 0.4 ns of hold at the fast corner. Led only against the registers beside it, the
-# readout buffer ended 0.13 ns after the registers that write it, and the memories took 178 chains of hold cells.
-# Each memory therefore also leads the earliest register or tile that drives its inputs by memory_input_lead. Its
-# inputs had over 4.6 ns of setup slack and its read paths 1.1 ns, and both gain or lose only that lead.
+# readout buffer ended 0.13 ns after the registers that write it, so each memory also leads the earliest register or
+# tile that drives its inputs by memory_input_lead. A longer lead would spare most of the memories' hold cells (1.2 ns
+# left none at the factor memories), but every memory clock pin must stay within the 0.7 ns of flat skew.
 proc input_launch {memory_pins corner} {
   set inputs {}
   foreach name $memory_pins {
@@ -454,7 +454,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

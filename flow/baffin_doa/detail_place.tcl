@@ -4,19 +4,76 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 3_scan
 set_thread_count $place_threads
 
-# Reset bypass
-# The scan bypass of the reset synchronizer is timed from rst_n within the same 8.5 ns bound as the synchronizer
-# itself, though it selects the pin only in scan test. Placement pulled it towards the middle of the reset tree,
-# 950 um from the port, so it is moved beside the synchronizer.
+# Reset synchronizer
+# rst_n reaches the synchronizer and its scan bypass within an 8.5 ns bound from the port, which counts from the
+# registers' mean clock arrival. Placement left the synchronizer 650 um from the port and the bypass 950 um, and flat
+# timing then missed the bound by 0.013 ns. Both move next to the port. Their release into the rest of the design
+# keeps over 2 ns of recovery slack.
 set block [ord::get_db_block]
 source $flow_dir/query.tcl
 set reset [reset_cells]
-set flops [dict get $reset flops]
-set x [expr {[tcl::mathop::+ {*}[lmap flop $flops { [$flop getBBox] xMin }]] / [llength $flops]}]
-set y [expr {[tcl::mathop::+ {*}[lmap flop $flops { [$flop getBBox] yMin }]] / [llength $flops]}]
-foreach inst [dict get $reset others] {
-  puts "reset: [$inst getName] moved beside the synchronizer"
+set port_box [[lindex [[$block findBTerm $reset_port] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {[$core xMin] + round(20.0 * [$block getDefUnits])}]
+set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+foreach inst [concat [dict get $reset flops] [dict get $reset others]] {
+  puts "reset: [$inst getName] moved next to $reset_port"
   $inst setLocation $x $y
+}
+
+# Memory capture registers
+# Placement left the buffer memories' read registers up to 250 um from the output pins they capture, and one such
+# net broke the memory pin's 64 fF limit at sign-off. Each register that alone loads a memory output, directly or
+# through a chain of buffers that placement put in, is moved under its pin with the chain, for the legalizer to settle.
+proc capture_chain {net memory} {
+  set chain {}
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm getInst }] $memory]
+    set loads [lmap inst $loads { expr {[lsearch -exact $chain $inst] < 0 ? $inst : [continue]} }]
+    if {[llength [$net getITerms]] != 2 || [llength $loads] != 1} {
+      return {}
+    }
+    set inst [lindex $loads 0]
+    lappend chain $inst
+    if {[[$inst getMaster] isSequential]} {
+      return $chain
+    }
+    if {![regexp {_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set net [[lindex [lsearch -all -inline -index 0 [lmap iterm [$inst getITerms] {
+      list [$iterm isOutputSignal] $iterm }] 1] 0 1] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+foreach memory [$block getInsts] {
+  if {![string match RM_* [[$memory getMaster] getName]]} {
+    continue
+  }
+  set moved 0
+  set bottom [[$memory getBBox] yMin]
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set chain [capture_chain $net $memory]
+    if {![llength $chain]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set row 4
+    foreach inst $chain {
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$bottom - $row * [[$inst getMaster] getHeight]}]
+      incr row
+    }
+    incr moved
+  }
+  puts "place: [$memory getName], $moved capture registers under their pins"
 }
 
 # Repair
@@ -30,7 +87,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin
 # The reset reaches the tiles through its bypass only in scan test, at the slow shift clock. Once test_mode has its
 # buffer tree, timing repair therefore holds it in functional mode, and leaves scan_en free for the shift paths.
 set_case_analysis 0 [get_ports test_mode]

@@ -52,24 +52,27 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cluster_size 8
 set cluster_diameter 60.0
 set memory_lead 0.25
-set memory_input_lead 1.2
+set memory_input_lead 0.3
 set group_share 0.97
 set reset_port rst_n
-set reset_lead 0.3
+set reset_lead 0.42
 
 # Repair
 # Sign-off times the slow corner on about 11% more RC than the nominal rules that the flow extracts with, and the
 # collector's long paths lost 0.21 ns to that, so every setup repair aims this much higher.
 set setup_margin 0.3
 set hold_margin 0.1
+# Sign-off also scales the slow corner's capacitance by 1.12, and a memory output extracted at 59 fF read 65.7 fF
+# against its 64 fF limit there.
+set cap_margin 15
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dll* sg13g2_dlh* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # Routing
 set route_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
 # Metal4 carries most of the wires up through the channels between the factor memories, where one edge stayed a
-# track short at 0.1.
-set layer_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.2 Metal4 0.05 Metal5 0.1}
+# track short at 0.1 and, in another placement, at 0.05, so it keeps its full capacity.
+set layer_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.1}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
