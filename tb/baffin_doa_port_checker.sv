@@ -31,14 +31,46 @@ module baffin_doa_port_checker (
       $display("ERROR: edge %0d: %s", edge_count, message);
   endfunction
 
-  // Outputs low in reset
-  always @(posedge clk or negedge clk) begin
-    if (rst_n === 1'b0 && (reset_done || reset_edges >= 2)) begin
-      if (snapshot_ready !== 1'b0)
-        fail($sformatf("snapshot_ready is %b while rst_n is low", snapshot_ready));
-      if (result_valid !== 1'b0)
-        fail($sformatf("result_valid is %b while rst_n is low", result_valid));
+  // Outputs low from the fall of rst_n to the synchronized release
+  // The first reset counts only from its first rising edge on, because a
+  // simulation that starts with the internal reset already low has no falling
+  // edge to clear the flops before that edge.
+  bit   reset_acted = 1'b0;
+  int   release_edges = 0;
+
+  function automatic void check_reset_outputs(input string when);
+    if (snapshot_ready !== 1'b0)
+      fail($sformatf("snapshot_ready is %b %s", snapshot_ready, when));
+    if (result_valid !== 1'b0)
+      fail($sformatf("result_valid is %b %s", result_valid, when));
+  endfunction
+
+  function automatic bit in_reset_window();
+    return reset_acted && (rst_n !== 1'b1 || release_edges < 2);
+  endfunction
+
+  always @(negedge rst_n) begin
+    release_edges = 0;
+    #0.001;
+    if (reset_acted && rst_n === 1'b0)
+      check_reset_outputs("just after rst_n fell");
+  end
+
+  always @(posedge clk) begin
+    if (in_reset_window())
+      check_reset_outputs(rst_n === 1'b1 ? $sformatf("at release edge %0d of the reset synchronizer", release_edges + 1)
+                                         : "at a rising edge with rst_n low");
+    if (rst_n !== 1'b1) begin
+      reset_acted = 1'b1;
+      release_edges = 0;
+    end else if (release_edges < 2) begin
+      release_edges++;
     end
+  end
+
+  always @(negedge clk) begin
+    if (in_reset_window())
+      check_reset_outputs("at a falling edge before the synchronized reset is released");
   end
 
   // A result packet cut by reset is discarded

@@ -10,6 +10,7 @@ module baffin_doa_tb;
   localparam int SLOT_CYCLES = 10;
   localparam int SPACING_SLOTS = 6;
   localparam int RESET_CYCLES = 4;
+  localparam int SWEEP_RESETS = 20;
   localparam int CELL_COUNT = 96;
   localparam int REPORT_LIMIT = 8;
   localparam longint WATCHDOG_CYCLES = 150000;
@@ -103,6 +104,7 @@ module baffin_doa_tb;
   int unsigned gap_random = 32'h1;
   int unsigned ready_random = 32'h2;
   int unsigned choice_random = 32'h3;
+  int unsigned noise_random = 32'h4;
 
   function automatic int unsigned shuffle(input int unsigned state);
     int unsigned value = state;
@@ -127,6 +129,7 @@ module baffin_doa_tb;
   pace_t  pace_mode = PACE_FULL;
   int     pace_period = 40;
   bit     driver_freeze = 1'b0;
+  bit     noise_enable = 1'b1;
 
   int     stream_started = 0;
   int     send_index = 1;
@@ -170,11 +173,22 @@ module baffin_doa_tb;
           header_offer_cycle = cycle;
       end
 
-      if (beat_pending) begin
+      // Noise while snapshot_ready is low, which holds until the next rising
+      // edge, so no beat offered now can be taken
+      if (beat_pending && !(noise_enable && snapshot_ready !== 1'b1)) begin
         snapshot_valid = 1'b1;
         snapshot_first = stim_memory[send_index][65];
         snapshot_last = stim_memory[send_index][64];
         snapshot_data = stim_memory[send_index][63:0];
+      end else if (noise_enable) begin
+        noise_random = shuffle(noise_random);
+        snapshot_data[31:0] = noise_random;
+        noise_random = shuffle(noise_random);
+        snapshot_data[63:32] = noise_random;
+        noise_random = shuffle(noise_random);
+        snapshot_valid = beat_pending;
+        snapshot_first = noise_random[3];
+        snapshot_last = noise_random[7];
       end else begin
         snapshot_valid = 1'b0;
         snapshot_first = 1'b0;
@@ -647,6 +661,9 @@ module baffin_doa_tb;
     what = cut.name();
     if (!load_case("reset_before"))
       return;
+
+    // The snapshot cuts need the real beat on the port as the reset falls
+    noise_enable = !(cut == CUT_SNAPSHOT || cut == CUT_CONTINUE);
     ready_mode = READY_HIGH;
     expect_range(1, expect_count);
     clear_port_statistics();
@@ -732,6 +749,7 @@ module baffin_doa_tb;
     release_cycle = cycle;
     clear_port_statistics();
     driver_freeze = 1'b0;
+    noise_enable = 1'b1;
     start_stream(base, finish, PACE_FULL);
 
     wait_stream({what, " reset_after"}, 20000);
@@ -749,6 +767,95 @@ module baffin_doa_tb;
       fail($sformatf("%s: the header offered at reset release was not taken at the first edge with snapshot_ready high", what));
     else
       $display("NOTE: %s: snapshot_ready rose %0d cycles after rst_n", what, release_ready_cycle - release_cycle);
+  endtask
+
+  // Resets of the minimum length at every phase of the slot
+  // The slot counter starts at the synchronized release, so the cycles since
+  // rst_n last rose, modulo the slot, give the phase. A full-rate stream
+  // issues in every slot, so the row crossings between tiles repeat each slot.
+  longint release_edge_cycle = 0;
+
+  always @(posedge rst_n)
+    release_edge_cycle = cycle;
+
+  task automatic reset_sweep();
+    int     first_delay;
+    int     delay;
+    int     phase;
+    int     waited;
+    bit     late;
+    bit     phase_seen [SLOT_CYCLES];
+    longint stream_start;
+    string  what;
+
+    first_delay = seed_given ? choose(200, 300) : 250;
+    for (int position = 0; position < SLOT_CYCLES; position++)
+      phase_seen[position] = 1'b0;
+
+    for (int sweep = 0; sweep < SWEEP_RESETS; sweep++) begin
+      what = $sformatf("sweep %0d", sweep);
+      phase = sweep % SLOT_CYCLES;
+      late = (sweep / SLOT_CYCLES) % 2 == 1;
+      delay = first_delay + sweep * 37;
+
+      // Traffic in flight, from a fresh reset
+      if (!load_case("reset_before"))
+        return;
+      ready_mode = seed_given ? READY_RANDOM : READY_HIGH;
+      expect_range(1, expect_count);
+      clear_port_statistics();
+      fresh_reset();
+      start_stream(1, stim_count, PACE_FULL);
+      stream_start = cycle;
+      waited = 0;
+      while ((cycle - stream_start < longint'(delay)
+              || (cycle - release_edge_cycle) % longint'(SLOT_CYCLES) != longint'(phase)) && waited < 2000) begin
+        step();
+        waited++;
+      end
+      if (waited >= 2000)
+        fail($sformatf("%s: slot phase %0d not reached", what, phase));
+      if (accepted_snapshots < 10)
+        fail($sformatf("%s: only %0d snapshots taken before the reset", what, accepted_snapshots));
+
+      // Half of the resets fall after the falling edge instead of before it
+      if (late)
+        #(period_ns * 0.5);
+      phase_seen[int'((cycle - release_edge_cycle) % longint'(SLOT_CYCLES))] = 1'b1;
+      $display("NOTE: %s: reset at slot phase %0d, %s the falling edge, %0d snapshots and %0d result packets before it",
+               what, int'((cycle - release_edge_cycle) % longint'(SLOT_CYCLES)), late ? "after" : "before",
+               accepted_snapshots, result_packets);
+
+      // Reset of the minimum length
+      rst_n = 1'b0;
+      driver_freeze = 1'b1;
+      if (!load_case("reset_after")) begin
+        rst_n = 1'b1;
+        return;
+      end
+      expect_range(1, expect_count);
+      #(period_ns * RESET_CYCLES);
+      rst_n = 1'b1;
+      release_watch = 1'b1;
+      release_ready_cycle = -1;
+      release_first_taken = 1'b0;
+      release_cycle = cycle;
+      clear_port_statistics();
+      driver_freeze = 1'b0;
+      start_stream(1, stim_count, PACE_FULL);
+
+      // Traffic after it, checked in full
+      wait_stream({what, " reset_after"}, 20000);
+      wait_results({what, " reset_after"}, 20000);
+      if (release_ready_cycle < 0)
+        fail($sformatf("%s: snapshot_ready never rose after the reset", what));
+      else if (!release_first_taken)
+        fail($sformatf("%s: the header offered at reset release was not taken at the first edge with snapshot_ready high", what));
+    end
+
+    for (int position = 0; position < SLOT_CYCLES; position++)
+      if (!phase_seen[position])
+        fail($sformatf("reset sweep: no reset at slot phase %0d", position));
   endtask
 
   // Tests
@@ -817,6 +924,7 @@ module baffin_doa_tb;
     reset_cut(CUT_SNAPSHOT);
     reset_cut(CUT_RESULT);
     reset_cut(CUT_CONTINUE);
+    reset_sweep();
   endtask
 
   task automatic test_first_after_reset();
@@ -868,6 +976,7 @@ module baffin_doa_tb;
     gap_random = shuffle(32'h9E3779B9 ^ seed);
     ready_random = shuffle(32'h85EBCA6B ^ seed);
     choice_random = shuffle(32'hC2B2AE35 ^ seed);
+    noise_random = shuffle(32'h27D4EB2F ^ seed);
     $display("NOTE: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
     fork
