@@ -180,3 +180,43 @@ the adjusted capacity. Area is standard-cell area.
      - 0
      - 444,161 / 502,768
      - release sign-off, second
+   * - 015
+     - both
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - abstract lanes
+   * - 016
+     - top
+     - sign-off timing (partial)
+     - +0.225
+     - 0
+     - +0.080
+     - 0
+     -
+     -
+     - top placed cells
+   * - 017
+     - both
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant attempts
+   * - 018
+     - top
+     - extra DRC (earlier GDS)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top extra DRC
