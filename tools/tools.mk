@@ -8,3 +8,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl threads $(TOOL_THREADS)
 # place and route: PNR LOG SCRIPT runs one stage script and exits
 PNR = laypnr -exit -no_init -no_splash -threads $(TOOL_THREADS) -log
 
+
+# Repair on extracted wires after the detailed route, sourced by the top's
+# detailed-route stage (routed_repair SETUP HOLD RCX_RULES BOTTOM TOP)
+ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
