@@ -11,7 +11,7 @@ Timing, clocks, electrical, DRC, routing and antenna pass.
 Setup. With the balanced tree the global route read +0.33 ns, but the
 extracted layout missed by 1.11 ns: the collector's long paths to
 ``memory_write_data`` ran over buf_1 chains of 0.1 pF stages. The detailed
-route stage now ends with ``repair_routed_timing`` on extracted wires. The first
+route stage now ends with the layout tool's repair on extracted wires. The first
 sign-off then read the worst path 0.21 ns worse than the flow's own extraction
 (-0.133 ns, 4 endpoints), since it times the slow corner on about 11% more RC,
 so every setup repair now aims at 0.3 ns.

@@ -34,9 +34,9 @@ check_antennas -report_file $reports/5_route_antenna.txt
 # are held again, so that the repair leaves the balanced tree alone.
 set_dont_touch [get_cells clock_*]
 set_case_analysis 0 [get_ports test_mode]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+# The repair itself, with the extraction and the routing of its changes, is the layout tool's hook.
+source $::env(ROUTED_REPAIR_HOOK)
+routed_repair $setup_margin $hold_margin $::env(RCX_RULES) $bottom $top
 check_antennas -report_file $reports/5_route_antenna.txt
 
 save_stage 5_route

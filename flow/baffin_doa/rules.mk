@@ -46,6 +46,7 @@ TOP_STAGE_ENV = STAGE_DIR=$(TOP_BUILD) \
     SIGNOFF_SDC=$(TOP_SDC) \
     RC_FILE=$(TOP_RC_FILE) \
     RCX_RULES=$(TOP_RCX_RULES) \
+    ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
     NETLIST=$(TOP_BUILD)/1_synth.v \
     PLAN_TCL=$(TOP_BUILD)/floorplan_plan.tcl \
     TILE_REPORT=$(TOP_TILE_REPORT)
@@ -125,7 +126,7 @@ $(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route
     $(TOP_FLOW)/query.tcl $(TOP_COMMON)
 	$(call top_stage,5_global_route,global_route.tcl)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_global_route.odb $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/route.tcl $(TOP_COMMON)
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_global_route.odb $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/route.tcl $(ROUTED_REPAIR_HOOK) $(TOP_COMMON)
 	$(call top_stage,5_route,detail_route.tcl)
 
 # Fill, final database, timing on extracted wires and the merged GDS
