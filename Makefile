@@ -170,10 +170,14 @@ include flow/checks.mk
 # Continuous-integration checks
 include flow/ci.mk
 
-# Tile pin order for integration, from the routed tile
-.PHONY: rot_tile-pins
+# Pin order of each level for integration, from its routed layout
+.PHONY: rot_tile-pins baffin_doa-pins
 rot_tile-pins: $(TILE_BUILD)/6_final.gds
-	$(PYTHON) flow/rot_tile/pin_order.py $(TILE_BUILD)/6_final.def doc/views/rot_tile_pins.csv
+	$(PYTHON) flow/common/pin_order.py $(TILE_BUILD)/6_final.def doc/views/rot_tile_pins.csv \
+	    --source "the routed tile"
+baffin_doa-pins: $(TOP_BUILD)/6_final.gds
+	$(PYTHON) flow/common/pin_order.py $(TOP_BUILD)/6_final.def doc/views/baffin_doa_pins.csv \
+	    --source "the routed top"
 
 # Views for integration
 include flow/handoff.mk
