@@ -73,6 +73,8 @@ set clock_layers Metal2-Metal5
 # Metal4 carries most of the wires up through the channels between the factor memories, where one edge stayed a
 # track short at 0.1 and, in another placement, at 0.05, so it keeps its full capacity.
 set layer_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.1}
+# Gcell edges that may end a global route over the reduced capacity, each with free tracks left
+set reduced_capacity_edges 8
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
