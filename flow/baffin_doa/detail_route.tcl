@@ -34,7 +34,10 @@ check_antennas -report_file $reports/5_route_antenna.txt
 # are held again, so that the repair leaves the balanced tree alone.
 set_dont_touch [get_cells clock_*]
 set_case_analysis 0 [get_ports test_mode]
-# The repair itself, with the extraction and the routing of its changes, is the layout tool's hook.
+# The repair itself, with the extraction and the routing of its changes, is the layout tool's hook. It extracts with
+# the technology LEF's via resistances, as sign-off does.
+source $flow_dir/../common/parasitics.tcl
+use_lef_cut_resistances $::env(TECH_LEF)
 source $::env(ROUTED_REPAIR_HOOK)
 routed_repair $setup_margin $hold_margin $::env(RCX_RULES) $bottom $top
 check_antennas -report_file $reports/5_route_antenna.txt

@@ -8,6 +8,7 @@ source $flow_dir/clock.tcl
 set_propagated_clock [all_clocks]
 source $flow_dir/../common/parasitics.tcl
 set reports $results/reports
+use_lef_cut_resistances $::env(TECH_LEF)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 read_extracted_wires $reports/6_final_slow.spef slow -corner slow
 read_extracted_wires $reports/6_final_fast.spef fast -corner fast

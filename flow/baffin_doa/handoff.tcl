@@ -20,9 +20,10 @@ read_sdc $::env(HANDOFF_SDC)
 source $::env(RC_FILE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+source $flow_dir/../common/parasitics.tcl
+use_lef_cut_resistances $::env(TECH_LEF)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-source $flow_dir/../common/parasitics.tcl
 read_extracted_wires $views/baffin_doa_$corner.spef $corner
 write_timing_model -library_name baffin_doa_$corner $views/baffin_doa_$corner.lib
 if {$corner eq "slow"} {

@@ -126,7 +126,8 @@ $(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route
     $(TOP_FLOW)/query.tcl $(TOP_COMMON)
 	$(call top_stage,5_global_route,global_route.tcl)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_global_route.odb $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/route.tcl $(ROUTED_REPAIR_HOOK) $(TOP_COMMON)
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_global_route.odb $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/route.tcl $(ROUTED_REPAIR_HOOK) \
+        flow/common/parasitics.tcl $(TOP_COMMON)
 	$(call top_stage,5_route,detail_route.tcl)
 
 # Fill, final database, timing on extracted wires and the merged GDS

@@ -28,6 +28,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 file mkdir $views
 if {$number >= 10} {
     source flow/common/parasitics.tcl
+    use_lef_cut_resistances $::env(TECH_LEF)
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     read_extracted_wires $views/rot_tile_$corner.spef $corner
 } else {

@@ -16,6 +16,7 @@ load_stage $stage
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {$number >= 10} {
     source flow/common/parasitics.tcl
+    use_lef_cut_resistances $::env(TECH_LEF)
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     read_extracted_wires $reports/$stage.slow.spef slow -corner slow
     read_extracted_wires $reports/$stage.fast.spef fast -corner fast
