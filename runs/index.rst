@@ -220,3 +220,33 @@ the adjusted capacity. Area is standard-cell area.
      - 0
      -
      - top extra DRC
+   * - 019
+     - both
+     - whole sign-off, eb41ef2
+     - +0.225
+     - 0
+     - +0.080
+     -
+     - 0
+     - 486,720 (top)
+     - whole sign-off
+   * - 020
+     - top
+     - sign-off timing (partial)
+     - +0.198
+     - 0
+     - +0.049
+     - 4
+     - 0
+     - 480,134
+     - via resistance
+   * - 021
+     - both
+     - reading of run 020's reports
+     - +0.198
+     - 0
+     - +0.049
+     -
+     -
+     -
+     - margins

@@ -5,19 +5,19 @@ baffin_doa,bench_spacing16_cycles_per_update,10
 baffin_doa,bench_spacing1_cycles_per_update,60
 baffin_doa,bench_spacing6_cycles_per_update,10
 baffin_doa,bench_spacing8_cycles_per_update,10
-baffin_doa,cell_area_um2,493582
+baffin_doa,cell_area_um2,480134
 baffin_doa,core_area_um2,7.48973e+06
 baffin_doa,die_area_um2,7.66784e+06
 baffin_doa,excepted_endpoints,6
 baffin_doa,exceptions,6
-baffin_doa,hold_slack_ns,0.034003
+baffin_doa,hold_slack_ns,0.048891
 baffin_doa,max_delays_ns,8.5
 baffin_doa,period_ns,8.5
 baffin_doa,power_mw,145.649
-baffin_doa,setup_slack_ns,0.196973
+baffin_doa,setup_slack_ns,0.197912
 baffin_doa,synth_cells,12305
 baffin_doa,timed_endpoints,23723
-baffin_doa,wire_length_um,1.98179e+06
+baffin_doa,wire_length_um,1.97267e+06
 rot_tile,bench_cycles,9176
 rot_tile,bench_cycles_per_update,10
 rot_tile,bench_spacing16_cycles_per_update,10
