@@ -1,12 +1,15 @@
 Baffin-DOA design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan and the requirements added cases 12 to 15. Each row gives
-the failing case, its severity, the fix that is now in the specification or
-the interface, and the test or run that covers it. The figures assume 16
-micro-rotations, an engine latency of 42 cycles and D = 45.
+The design review of the plan, made before design work from the
+requirements and the plan alone, worked concrete cases through it; a second
+reading of both added cases 12 to 15. Each row gives the failing case, its
+severity, the fix that is now in the specification or the interface, and the
+test and the run that cover it. Run 022 is the release run: its sign-off
+``bench`` check ran every testbench run named here, bit-exact against the
+reference model, and its own checks ran the flat timing, floorplan and scan
+shift named here. The figures in the failing cases assume 16 micro-rotations,
+an engine latency of 42 cycles and D = 45.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +28,7 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - Two issues of one cell are G slots apart (G = 6 at D = 45), checked
        against the cells issued in the last G-1 slots.
      - Testbench runs ``spacing`` (6, 8 and 16 cells at 10 cycles per update,
-       one cell at G slots, all bit-exact) and ``workload``.
+       one cell at G slots, all bit-exact) and ``workload``; run 022.
    * - 2
      - The row tag came with the first residual, but the row's first factor
        read is due 4 cycles before its first operation (tile 1, row 1: tag at
@@ -34,7 +37,8 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - The tag leads the first residual by 6 cycles at every crossing and from
        the snapshot feed.
      - Tile assertions on the tag phase and on the read-to-engine time; every
-       bit-exact run, ``workload`` with a different cell in every slot.
+       bit-exact run, ``workload`` with a different cell in every slot;
+       run 022.
    * - 3
      - The snapshot port had no packet boundary, so a cut or unknown packet put
        every later packet out of step, and cells 96 to 127 aliased into cells
@@ -44,7 +48,7 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
        type, length, cell or exponent drops the packet through its last beat
        and counts it.
      - Testbench runs ``errors`` (cells 96, 102 and 127, bad lengths, readouts
-       of cells 0, 24 and 25) and ``reset`` (reset after beat 2).
+       of cells 0, 24 and 25) and ``reset`` (reset after beat 2); run 022.
    * - 4
      - A readout of a never-updated or cleared cell returned raw memory words,
        random after power-up, and unused half-words were never written.
@@ -55,21 +59,23 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - Testbench runs ``errors`` (never updated, cleared), ``readouts`` (burst
        over all 96 cells), ``cells`` (one parity of cells updated, all 96
        read) and ``reset`` (cells updated before a reset); the sign-off
-       command's gate-level runs, which start from random memory contents.
+       command's gate-level runs, which start from random memory contents;
+       run 022.
    * - 5
      - The noise estimate was read as each diagonal arrived, up to 320 cycles
        after issue, so a later noise write changed an earlier readout's count.
      - medium
      - The noise estimate is latched into the readout's packet slot at issue.
      - Testbench run ``errors``: readout then noise write (old count), and the
-       reverse order (new count).
+       reverse order (new count); run 022.
    * - 6
      - With one readout wave in flight, in-order issue stalled every update:
        96 readouts at frame end cost 31,700 cycles.
      - medium
      - Readouts are pipelined into 12 packet slots, at most one every R = 5
        slots.
-     - Testbench run ``readouts`` (interleaved stream and a burst of 96).
+     - Testbench run ``readouts`` (interleaved stream and a burst of 96);
+       run 022.
    * - 7
      - Each tile tap drove its SRAM and feed band directly at 2.3 to 2.7 ns
        while tile flops sat at 4.4 ns: 2.1 ns of skew and a hold miss of
@@ -78,8 +84,9 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - Every top sink hangs on a branch delayed to match the tile's internal
        insertion, and each SRAM leads its registers by 0.2 to 0.3 ns.
      - Flat timing (``make flat-timing``) at slow and fast over all flops and
-       the six SRAM clock pins: insertion 2.95 to 3.93 ns, flat skew 0.63 ns,
-       neighbouring tiles within 0.10 ns, hold met on the feed paths.
+       the six SRAM clock pins, run 022: insertion 2.96 to 3.93 ns, flat skew
+       0.61 ns, neighbouring tiles within 0.09 ns, hold met on the feed paths
+       and the memory inputs (runs 013, 016 and 020 for the changes).
    * - 8
      - The insertion split of 2.3 + 2.1 ns becomes 4.62 ns with the 5% late
        derate, over the 4.6 ns limit.
@@ -87,7 +94,7 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - Budgets are arrivals before derate: trunk 2.1 ns, tile 2.0 ns
        (4.31 ns derated).
      - The tile's clock latency from its own sign-off (1.72 ns) and the flat
-       latest arrival, 3.93 ns with the late derate.
+       latest arrival, 3.93 ns with the late derate; run 022.
    * - 9
      - The residual crossing had no hold budget; at the fast corner its
        flop-to-flop slack went negative with 0.15 ns of skew.
@@ -96,14 +103,15 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
        input delay 0.3 ns before the mean arrival, so the tile adds the hold
        delay behind them.
      - The tile's functional constraints; flat hold over all 348 crossing
-       bits, worst +0.437 ns at the fast corner.
+       bits, worst +0.429 ns at the fast corner; run 022.
    * - 10
      - Four tiles of 830 um and three channels of 40 um left 8.5 um west of
        tile 0 for the 53-wire snapshot feed.
      - high
      - Tiles are about 790 um wide and strips of at least 40 um stay at both
        ends of the row.
-     - The top's floorplan check in CI.
+     - The top's floorplan check (``make baffin_doa-check``) in CI and in
+       run 022: channels of 39.84 um and end strips of 302.40 and 302.88 um.
    * - 11
      - In scan shift the SRAMs' select, write and address pins follow scan
        data, so each macro is written at random.
@@ -111,7 +119,7 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - The memory wrappers hold ``A_MEN`` low while ``test_mode`` is 1.
      - Assertion in each memory wrapper; the scan shift simulation
        (``make baffin_doa-scan-shift``) checks ``A_MEN`` on all six SRAMs in
-       every shift edge of all 20 chains.
+       every shift edge of all 20 chains; run 022.
    * - 12
      - Q1.15 samples widened with 15 fraction bits leave a CORDIC range of 16.
        At k = 10 and full scale the diagonal grows to 32 and unit B's raw
@@ -121,7 +129,7 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - CORDIC words carry 13 fraction bits (range 64, against 52.7 needed);
        the model raises an error on any wrap in strict mode.
      - Testbench run ``arithmetic`` (k = 10 over 300 full-scale correlated
-       updates); model tests of the strict check.
+       updates); model tests of the strict check; run 022.
    * - 13
      - A weak source (100 input LSBs) at k = 10 stops updating its
        off-diagonal near 10 stored LSBs, because each step rounds to zero, and
@@ -131,7 +139,7 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
        whole word; writing it clears the cell, the noise comparison scales with
        it and the readout header returns it.
      - Testbench run ``errors`` (input shift 3 with small samples); model
-       tests.
+       tests; run 022.
    * - 14
      - With one-word skids, readouts issued at slots 0, 9, 18, 27 and 32 (all
        legal at R = 5) deliver nine words in five cycles, and a factor word
@@ -139,7 +147,7 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - high
      - Each tile feeds the collector through a four-word queue, and buffer
        writes go ahead of host reads.
-     - Testbench run ``readouts`` (that exact issue pattern).
+     - Testbench run ``readouts`` (that exact issue pattern); run 022.
    * - 15
      - After a reset between packets, the receiver's rule of dropping through
        the next last beat discarded the first complete packet, such as a
@@ -147,4 +155,4 @@ micro-rotations, an engine latency of 42 cycles and D = 45.
      - high
      - ``snapshot_first`` marks each header; after reset the receiver drops
        only until a beat with it.
-     - Testbench runs ``first_after_reset`` and ``reset``.
+     - Testbench runs ``first_after_reset`` and ``reset``; run 022.

@@ -4,98 +4,275 @@ Baffin-DOA integration notes
 Baffin-DOA is delivered as one hard block, ``baffin_doa``, with the four
 rotation tiles and six SRAMs inside it. This page is for the team that places
 it in the radar SoC. Port behaviour is in the Baffin-DOA interface, and the
-design itself in the Baffin-DOA specification.
+design itself in the Baffin-DOA specification. Figures name the run that gave
+them; run 022 is the release run (``make signoff`` and ``make handoff`` from a
+clean checkout of the release commit).
 
 Views
 -----
 
-``make handoff`` rebuilds every level from the checkout and writes the views
-into ``build/handoff/``:
+``make handoff`` writes the views from the top's final database into
+``build/handoff/``. ``make signoff`` runs it as its last step, after both
+levels are laid out and signed off; on its own it builds whatever is missing
+first. None of the views are committed: they follow the checkout they were
+built from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 45 25
 
    * - File
-     - Content
+     - Content, and how it is made
+     - Run
    * - ``baffin_doa.gds``
-     - Layout, merged with the tiles', the SRAMs' and the cells' GDS
+     - Layout, the top's final GDS merged with the tiles', the SRAMs' and the
+       cells' layouts (copied from ``build/baffin_doa/6_final.gds``)
+     - 022
    * - ``baffin_doa.lef``
-     - Abstract for placement and routing at the SoC
-   * - ``baffin_doa_slow.lib``, ``baffin_doa_fast.lib``
-     - Timing models at 1.08 V 125 C and 1.32 V -40 C, each written in a
-       session of its own
+     - Abstract for placement and routing (``flow/baffin_doa/handoff.tcl``
+       writes it, ``flow/common/abstract_lanes.py`` opens the pin lanes,
+       ``verify/abstract/check_abstract.py`` checks every pin; see below)
+     - 022
+   * - ``baffin_doa_slow.lib``
+     - Timing model at 1.08 V, 125 C, maximum RC (capacitance x 1.12)
+     - 022
+   * - ``baffin_doa_fast.lib``
+     - Timing model at 1.32 V, -40 C, minimum RC (capacitance x 0.88),
+       written in a session of its own with only the fast libraries loaded
+     - 022
    * - ``baffin_doa.v``
-     - Final netlist, with the tiles as instances of ``rot_tile``
+     - Final netlist, with the tiles as instances of ``rot_tile`` and the
+       SRAMs as instances of the kit's macros
+     - 022
    * - ``baffin_doa_slow.spef``, ``baffin_doa_fast.spef``
-     - Parasitics of the top's own nets
-   * - ``baffin_doa.sdc``
-     - The functional constraints that the block was closed with
+     - Parasitics of the top's own nets at the two corners
+     - 022
+   * - ``baffin_doa_func.sdc``, ``baffin_doa_shift.sdc``
+     - The constraints of each mode that the block was closed with, less the
+       ports' driving cells
+     - 022
 
-None of these are committed; they follow the checkout they were built from.
-The tile's pin order, which the SoC floorplan needs when it plans the area
-around the block, is committed in ``doc/views/rot_tile_pins.csv`` (generated
-by ``make rot_tile-pins``).
-
-Clock and reset
----------------
-
-``clk`` is the only clock: 117.6 MHz in functional use and 25 MHz in scan
-shift. It enters on the west edge at the height of the feed band. The block's
-own tree gives at most 4.6 ns of insertion to every flop and SRAM clock pin,
-so that the block matches its neighbours, and its skew stays within 0.7 ns.
-
-``rst_n`` is active low and may be asserted asynchronously. Its release is
-synchronized inside in two stages, so the SoC needs no synchronizer of its own.
-It must stay low for at least 4 clock cycles with the clock running. A reset is
-needed after scan test before functional use.
-
-Port timing
------------
-
-The block was closed with these budgets, counted from the mean clock arrival
-at its registers:
+The Liberty models are written from the routed top with the tiles' own
+timing views, on extraction with the technology LEF's via resistances, and
+from constraints without ``set_driving_cell``, so that no arc counts the
+clock port's driver. ``make handoff`` then checks each model against flat
+timing of both levels' final netlists and the sign-off command's parasitics
+(``verify/liberty/port_timing.tcl`` and ``verify/liberty/check_liberty.py``):
+the setup and hold of every snapshot input, the clock-to-output of every
+result output (20 fF load), and the earliest and latest clock insertion, 534
+figures a corner, each within 0.05 ns or 5% of the flat figure, whichever is
+larger. The check fails on a damaged model (``tests/test_liberty_check.py``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 20 20 60
+
+   * - Corner
+     - Result (run 022)
+     - Largest difference, model against flat
+   * - slow
+     - 534 of 534
+     - 0.043 ns, snapshot hold (``snapshot_data[51]``)
+   * - fast
+     - 534 of 534
+     - 0.014 ns, snapshot hold (``snapshot_data[51]``)
+
+Figures whose far end is an SRAM pin rest on the kit's SRAM models, which
+have no layout-extracted timing inside: at the fast corner the earliest clock
+insertion is an SRAM clock pin, so that figure is an estimate. The tiles'
+own figures come from their views (``rot_tile_slow.lib``, ``rot_tile_fast.lib``,
+written one corner a session from the routed tile).
+
+Abstract
+--------
+
+The layout tool's abstract writer covers each layer in use with one
+obstruction over the whole block, its pins included, and none of its options
+leaves the pins free. The view build therefore opens, in a scripted step, a
+lane from the block's edge to each signal pin on the pin's layer, 0.34 um
+beside the pin on each side, and then checks that every signal pin of the
+abstract can be reached from the edge on its layer; the check fails on
+damaged abstracts (``tests/test_abstract.py``). The tile's abstract, which
+the top routes against, is made the same way.
+
+Outline and pins
+----------------
+
+The outline is 3916.08 x 1958.04 um (2:1), with the core 15.48 um inside it
+on the west and east and 15.12 um on the south and north. All 179 signal pins
+lie on the outline, on Metal3 on the west and east edges and on Metal2 on the
+south edge; the north edge has none.
+``doc/views/baffin_doa_pins.csv`` lists each pin's edge, order, layer and
+place; ``flow/common/pin_order.py`` generates it from the routed top
+(``make baffin_doa-pins``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place (um from the lower left corner)
+   * - ``clk``, ``rst_n``
+     - west
+     - Metal3
+     - y = 939.54 and 931.56, at the height of the tiles' feed band
+   * - ``snapshot_*`` (68)
+     - west
+     - Metal3
+     - y = 1548.12 to 1816.08
+   * - ``result_*`` (67)
+     - east
+     - Metal3
+     - y = 1552.32 to 1816.08
+   * - ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - south
+     - Metal2
+     - x = 156.0 to 3757.44, in the gaps between the tiles and at the ends
+
+The block routes its signals on Metal1 to Metal5; TopMetal1 and TopMetal2 hold
+only its supply grid.
+
+Supplies
+--------
+
+One supply, ``VDD`` and ``VSS``. The pins are the block's TopMetal2 straps,
+horizontal, 4.0 um wide, from x = 15.36 to 3900.48 um: 25 for ``VDD``, centred
+at y = 71.82 + 75.6 k um (k = 0 to 24), and 26 for ``VSS``, at
+y = 34.02 + 75.6 k um (k = 0 to 25). Below them the block's TopMetal1 straps
+run upright, 2.2 um wide, a pair every 30.24 um, down to the Metal1 rails, and
+Metal5 straps every 15.12 um cross the SRAMs' and the tiles' Metal4 supply
+pins.
+
+The chip's grid meets the block on TopMetal2 only. Its horizontal TopMetal2
+straps continue the block's at the same heights and width, and overlap the
+pins along their length; TopMetal1 over the block is the block's, so the
+chip's TopMetal1 stops at the outline. The abstract's TopMetal1 and TopMetal2
+obstruction covers the whole outline, the straps' ends 15.36 um inside the
+west and east edges included, so a chip grid at another pitch cannot reach
+the pins from the side: keep the pitch. Static IR drop inside the block, fed
+at every strap, is 0.06% at the top and 0.06% in a tile (sign-off ``ir``,
+run 022), against 1.5% each; the chip's grid has the rest of the 3% a rail.
+
+Clock
+-----
+
+``clk`` is the only clock: 117.6 MHz (8.5 ns) in functional use and 25 MHz in
+scan shift. Inside the block it reaches every flop and every SRAM clock pin
+2.96 to 3.93 ns after the pin at the slow corner with the late derate, and
+1.22 to 1.61 ns at the fast corner (flat timing, run 022), within the 4.6 ns
+of the neighbours; the flat skew is 0.61 ns at the slow corner, against
+0.7 ns. The Liberty models give the block's clock tree as
+``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. The port
+budgets below count from the mean clock arrival at the block's registers,
+3.48 ns at the slow corner (sign-off ``clock_latency_ns``, run 022): a chip
+tree that brings ``clk`` to the block's pin that much earlier than to its
+neighbours' registers lines the block up with them.
+
+Port budgets
+------------
+
+The block was closed with these budgets, counted from the mean clock arrival
+at its registers, at 8.5 ns in ``func`` and 40 ns in ``shift``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
 
    * - Ports
-     - Delay outside
+     - Delay outside, max / min
      - Neighbour
    * - ``snapshot_*``
-     - 3.4 ns in and out
+     - 3.4 / 0 ns, in and out
      - Range-Doppler engine, adjacent on the west
    * - ``result_*``
-     - 4.25 ns in and out
+     - 4.25 / 0 ns, in and out
      - Interconnect bridge, distant on the east
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 4.25 ns (10 ns in scan shift)
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``
+     - 4.25 / 0 ns
+     - Test and reset controller
+   * - Every port in ``shift``
+     - 10 / 0 ns
      - Test controller
 
 Every input was timed with an ``sg13g2_buf_4`` driver and every output with a
-20 fF load. The minimum input delay is 0 ns on every port.
+20 fF load. ``rst_n`` also has an 8.5 ns maximum delay from the port to the
+reset synchronizer, and its removal is checked in scan shift only.
 
-Scan
-----
+Reset and scan
+--------------
+
+``rst_n`` is active low and may be asserted asynchronously. Its release is
+synchronized inside in two stages, so the SoC needs no synchronizer of its
+own. It must stay low for at least 4 clock cycles with the clock running.
+``snapshot_ready`` and ``result_valid`` stay low from the fall of ``rst_n``
+until the synchronized release.
 
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``:
 chains 4t to 4t+3 run through tile t and chains 16 to 19 through the top's
-own flops. In scan shift ``test_mode`` and ``scan_en`` are both 1. The clock
-gates then stay open, the reset synchronizer is bypassed, and every SRAM stays
+own flops, 1,070 flops a tile chain. In scan shift ``test_mode`` and
+``scan_en`` are both 1; ``test_mode`` is 0 in functional use. The clock gates
+then stay open, the reset synchronizer is bypassed, and every SRAM stays
 deselected. The SRAMs are not on the chains and are not tested by scan; their
-BIST pins are tied inactive.
+BIST pins are tied inactive. A reset is needed after scan test before
+functional use.
+
+Tile pin order
+--------------
+
+``doc/views/rot_tile_pins.csv`` gives each tile's pins edge by edge (393
+pins: 151 north under the factor memory, 116 east, 116 west and 10 south),
+generated by ``flow/common/pin_order.py`` from the routed tile
+(``make rot_tile-pins``). It is for planning only: the tiles are inside the
+block.
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``. The top's grid runs on Metal5,
-TopMetal1 and TopMetal2, and the SoC connects to its TopMetal2 straps. The
-static IR-drop limit of 3% per rail is shared: 1.5% inside a tile and 1.5% in
-the top, so the SoC grid must bring the supply to the block's TopMetal2 within
-its own budget. The block routes signals on Metal1 to Metal5 only, so the SoC
-may route over it on TopMetal1 and TopMetal2 where its grid leaves room.
+Standard-cell power at the typical corner, from gate-level runs of the
+testbench on both levels' final netlists with the sign-off command's
+parasitics (``make power-ratios``, run 022); the SRAMs' power is listed
+apart:
 
-Standard-cell power at full load (one update every 10 cycles), at quarter load
-and at idle is given in the README's table of targets, with the run that
-measured it.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Cells (mW)
+     - Share of full
+     - SRAMs (mW)
+   * - Full: one update every 10 cycles
+     - 148.1
+     - 100%
+     - 33.8
+   * - Quarter: one update every 40 cycles
+     - 47.8
+     - 32.3%
+     - 2.9
+   * - Idle: clock running, no packets
+     - 9.1
+     - 6.1%
+     - 0.002
+
+The activity comes from runs without cell delays, so glitch power is left
+out.
+
+Not run or not checked
+----------------------
+
+- The SRAMs are black boxes in the layout checks (DRC, LVS) and in timing
+  beyond their Liberty models; their figures are the kit's.
+- The tiles are black boxes in the top's DRC and LVS, which rely on the
+  tile's own sign-off.
+- The top's DRC left out the kit's extra rules, as the sign-off command
+  allows for a design of this size. They were run once, on the top's GDS of
+  an earlier layout, with 0 markers (run 018), not on the release GDS.
+- Density, metal fill and the stricter antenna deck were not run.
+- The block was not placed in a chip grid: the supply hook-up above is not
+  checked by any DRC, and no chip-level timing was run with these models.
+- Equivalence is proven with ``scan_en`` and ``test_mode`` at 0; the scan
+  paths are checked by the shift simulation of all 20 chains only.
+- Power counts no glitches, and IR drop is static with ideal supplies at the
+  TopMetal2 straps.

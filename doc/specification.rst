@@ -442,6 +442,81 @@ at the word's own resolution. About 1,500 cells of the tile are the factor
 elements that travel beside unit A, because a row's words are read 4 cycles
 before its first operation.
 
+Placed cells
+~~~~~~~~~~~~
+
+The final layouts of the release run (run 022) place these cells, counted by
+kind by ``flow/common/cell_kinds.py`` from each level's final DEF and its
+synthesis netlist. Logic is every cell that synthesis wrote (its tie cells
+included), at whatever size repair left it; the other kinds are the cells
+that the layout steps added. The kit's cells need no tap cells, and fill cells
+are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Kind
+     - ``rot_tile``
+     - Four tiles
+     - ``baffin_doa`` own
+     - Design
+   * - Logic
+     - 16,736
+     - 66,944
+     - 11,481
+     - 78,425
+   * - Scan (chain output buffers)
+     - 4
+     - 16
+     - 1
+     - 17
+   * - Clock tree
+     - 1,194
+     - 4,776
+     - 3,371
+     - 8,147
+   * - Hold
+     - 466
+     - 1,864
+     - 695
+     - 2,559
+   * - Repair (setup, slew, capacitance, ports)
+     - 2,738
+     - 10,952
+     - 4,556
+     - 15,508
+   * - Tie (memory and test pins)
+     - 0
+     - 0
+     - 1,256
+     - 1,256
+   * - Antenna
+     - 0
+     - 0
+     - 1,011
+     - 1,011
+   * - Tap
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Total
+     - 21,138
+     - 84,552
+     - 22,371
+     - 106,923
+
+The plan's 76,000 cells were logic: synthesis wrote 79,097 (16,855 a tile
+and 11,677 at the top, the sign-off command's count), 4% more, most of it the
+factor elements that travel beside unit A. Of those, 78,425 are still placed
+under their own names; repair removed or replaced the rest. The top's clock tree is
+large because each of its groups hangs on a delay chain that matches the
+tiles' insertion (the Clocking section), and its tie cells hold the SRAMs'
+unused and BIST pins. Its hold cells fell from 2,442 to 695 between run 014
+and the release, once the scan chains were ordered within each clock gate's
+group and each memory led the registers that drive it (runs 016 and 020).
+
 Tile port budgets
 -----------------
 

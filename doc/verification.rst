@@ -64,26 +64,63 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all runs (above
-90% at both levels) and draws mutants. The testbench catches 25 of 30 drawn
-mutants at the top and 24 of 30 at the tile, against 26 needed, and the
-control mutants pass at both (20 and 18 of 20). The survivors that are left are listed, since
-no run within the interface can reach them:
+98% at both levels in the release run) and draws 30 mutants a level. The
+testbench catches 25 of 30 at the top and 24 of 30 at the tile, against 26
+needed; in control logic it catches 20 and 18 of 20. The tile level draws its
+own mutants in the tile's RTL and runs them through the same testbench, and
+through the tile's own bench (``tb/rot_tile_tb.sv``, an extra bench, which a
+``--release`` run does not count; it caught none of the survivors).
 
-* Lost resets of pipeline valid and control registers. The clock gates open
-  while reset is asserted, so each such register takes the reset value of the
-  register in front of it at the first clock edge of a reset, and a reset of
-  the interface's length (four clocked cycles) always clears it.
-* A clock gate's test enable inverted: in functional mode the gate then stays
-  open, which changes power only.
-* The residual valid between two tiles stuck at 1: the receiving tile takes
-  its element timing from the row tag, so the valid only opens its input
-  register's gate.
-* The collector's round-robin turn that stays on the last tile served: at the
-  readout spacing of R = 5 a tile delivers at most one word every other cycle,
-  so no queue of four words fills either way.
+Three attempts at better tests caught no more (run 017): the bench of the
+tile alone at its own ports, every top output checked in every cycle where
+the interface fixes its value with noise on the idle snapshot port, and
+twenty minimum-length resets in each reset run, one at each phase of the
+10-cycle slot, from random start states. Each new check was seen to fail on
+a broken copy of the design. What the command's proof gave for each of the
+eleven survivors (``mutants/proofs`` of the sign-off run), and why no input
+within the interface shows it:
 
-The tile level draws its own mutants in the tile's RTL and runs them through
-the same testbench.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Survivor
+     - Proof
+     - Limit
+   * - Tile 6, 11, 16, 21, 23: no reset on ``u_unit_c.valid_stage``,
+       ``u_prerotation.valid_q``, ``op_first_q``, ``op_source_q``,
+       ``u_write_back.pending_q``
+     - undecided within 8 frames (11, 16, 21); a difference from a start
+       with reset free (6 at frame 27, 23 at frame 49)
+     - the clock gates open during reset, so four clocked reset cycles load
+       each register from reset ones in front of it
+   * - Tile 8: no reset on ``west_data_valid_q``
+     - a difference at frame 1, with ``westward_in_data_valid`` high while
+       ``rst_n`` is low
+     - every tile shares one reset, so its neighbour drives the input low
+       during reset
+   * - Tile 98 and 109 (control): unit A's gate counter, ``factor_word``
+       loaded without an access
+     - differences at frames 27 and 4
+     - 109 changes a value only in cycles the interface leaves free; 98
+       changes the gate's timing and no checked output in any run
+   * - Top 17, 18: lost resets of pipeline valids in tiles 1 and 3
+     - no answer within the time limit
+     - as tile 6
+   * - Top 10: a clock gate's test enable inverted
+     - a difference (combinational check)
+     - in functional mode the gate then stays open: power only
+   * - Top 16: tile 2's eastward data valid stuck at 1
+     - no answer within the time limit
+     - tile 3 takes its element timing from the row tag, so the valid only
+       opens its input register's gate
+   * - Top 27: the collector's round-robin turn not advanced
+     - no answer within the time limit
+     - at the readout spacing of R = 5 a tile delivers at most one word every
+       other cycle, so no queue of four words fills either way
+
+The bar stays missed, and both ``mutants`` rows stay in ``signoff/pending``
+with these figures. The design is not signed off for that reason.
 
 Own checks
 ----------
@@ -116,7 +153,17 @@ Own checks
    * - ``make rot_tile-gate``, ``rot_tile-check``, ``baffin_doa-check``
      - Constraints, placement and supplies on the placed tile; floorplan and
        scan targets of both levels
+   * - ``make rot_tile-views``, ``make handoff`` (abstracts)
+     - Every signal pin of the tile's and the top's abstract reachable from
+       the block's edge on its layer (``verify/abstract/check_abstract.py``)
+   * - ``make handoff`` (Liberty)
+     - The top's slow and fast Liberty models against flat timing: snapshot
+       setup and hold, result clock-to-output, clock insertion, each within
+       0.05 ns or 5% (``verify/liberty/check_liberty.py``)
 
 Each of these was seen to fail on a deliberately damaged input (a cut scan
 input, a selected SRAM, a removed reset, a swapped gate, a halved period, a
-missing parasitics file, a moved pin, a constraint that matches nothing).
+missing parasitics file, a moved pin, a constraint that matches nothing, an
+abstract with a pin closed in, a timing model with a changed arc). The
+Liberty check also failed once on a real fault: run 019's fast model, written
+with the wrong via resistances (run 020).
