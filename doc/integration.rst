@@ -266,9 +266,10 @@ Not run or not checked
   beyond their Liberty models; their figures are the kit's.
 - The tiles are black boxes in the top's DRC and LVS, which rely on the
   tile's own sign-off.
-- The top's DRC left out the kit's extra rules, as the sign-off command
-  allows for a design of this size. They were run once, on the top's GDS of
-  an earlier layout, with 0 markers (run 018), not on the release GDS.
+- The top's sign-off DRC leaves out the kit's extra rules, as the sign-off
+  command allows for a design of this size. They were run once on the final
+  layout, with 0 markers, on the GDS of an earlier clean build of the same
+  layout (run 023), not on the release run's own file.
 - Density, metal fill and the stricter antenna deck were not run.
 - The block was not placed in a chip grid: the supply hook-up above is not
   checked by any DRC, and no chip-level timing was run with these models.

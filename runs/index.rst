@@ -250,3 +250,13 @@ the adjusted capacity. Area is standard-cell area.
      -
      -
      - margins
+   * - 023
+     - top
+     - extra DRC (final layout)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top extra DRC, final
