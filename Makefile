@@ -55,8 +55,7 @@ $(TILE_BUILD)/abstract.sdc: constraints/rot_tile/func.sdc | $(TILE_BUILD)/logs
 
 # synthesis
 $(TILE_BUILD)/rtl.f: FORCE | $(TILE_BUILD)/logs
-	@printf '%s\n' $(TILE_RTL) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@printf '%s\n' $(TILE_RTL) > $@.new.$$$$ && { cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@; }
 
 $(TILE_BUILD)/1_synth.stamp: $(TILE_BUILD)/rtl.f FORCE
 	@$(STAMP) $@ --set 'SYNTH_DONT_USE=$(SYNTH_DONT_USE)' $(TILE_RTL) $< tools/synth.tcl \

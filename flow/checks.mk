@@ -63,8 +63,7 @@ $(POWER_BUILD)/cells/sg13g2_cells.v: $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_std
 $(POWER_BUILD)/files.f: checks-force
 	@$(call checks_require,$(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST))
 	@mkdir -p $(dir $@)
-	@printf '%s\n' +define+FUNCTIONAL $(POWER_SOURCES) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@printf '%s\n' +define+FUNCTIONAL $(POWER_SOURCES) > $@.new.$$$$ && { cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@; }
 
 $(POWER_BUILD)/obj/power_sim: $(POWER_BUILD)/files.f $(POWER_SOURCES) verify/power/power_main.cpp
 	@echo 'power: harness on $(CHECKS_TOP_NETLIST) and $(CHECKS_TILE_NETLIST)'
@@ -75,8 +74,7 @@ $(POWER_BUILD)/obj/power_sim: $(POWER_BUILD)/files.f $(POWER_SOURCES) verify/pow
 # Test and window of each run, rewritten only when they change
 $(POWER_BUILD)/%.run: checks-force
 	@mkdir -p $(dir $@)
-	@echo '$(POWER_TEST.$*) $(POWER_WINDOW.$*)' > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@echo '$(POWER_TEST.$*) $(POWER_WINDOW.$*)' > $@.new.$$$$ && { cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@; }
 
 # Activity of one run over its window. The bench must pass on the netlist, or its activity means nothing.
 $(POWER_BUILD)/%/window.saif: $(POWER_BUILD)/%.run $(POWER_BUILD)/obj/power_sim verify/power/saif_window.py
