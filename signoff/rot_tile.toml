@@ -1,6 +1,12 @@
 # Rotation tile: implementation settings
 include = "signoff/rot_tile.limits.toml"
 design = "designs/rot_tile.json"
+# The command's time-outs are multiplied by three, as at the top. Without it,
+# on a loaded machine, its analysis of two mutants that only hold a clock gate
+# open ran out of time, and both counted as survivors: 23 of 30 and 17 of 20 in
+# the first attempt of release run 022, against 24 and 18 in its own --release
+# run and in runs 017 and 019.
+patience = 3
 
 [files]
 synth = "build/rot_tile/1_synth.v"
