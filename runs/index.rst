@@ -250,6 +250,16 @@ the adjusted capacity. Area is standard-cell area.
      -
      -
      - margins
+   * - 022
+     - both
+     - release 1.0, 80712c1
+     - +0.609 / +0.198
+     - 0 / 0
+     - +0.047 / +0.049
+     -
+     - 0 / 0
+     - 444,161 / 480,134
+     - release
    * - 023
      - top
      - extra DRC (final layout)
