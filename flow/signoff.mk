@@ -32,3 +32,53 @@ baffin_doa-drc-extra: $(TOP_BUILD)/6_final.gds
 	    signoff/baffin_doa.toml > build/signoff/baffin_doa_drc_extra.toml
 	grep -q '^extra_rules = true' build/signoff/baffin_doa_drc_extra.toml
 	signoff run build/signoff/baffin_doa_drc_extra.toml --only drc --out $(DRC_EXTRA_DIR) -v
+
+# The same for the tile, whose configuration has no [decks] table: the copy
+# gets one with the extra rules on.
+.PHONY: rot_tile-drc-extra
+TILE_DRC_EXTRA_DIR := build/signoff/rot_tile_drc_extra
+rot_tile-drc-extra: $(TILE_BUILD)/6_final.gds
+	mkdir -p build/signoff
+	! grep -q '^\[decks\]' signoff/rot_tile.toml
+	sed -e '/^design = /i name = "rot_tile"' signoff/rot_tile.toml > build/signoff/rot_tile_drc_extra.toml
+	printf '\n[decks]\nextra_rules = true\n' >> build/signoff/rot_tile_drc_extra.toml
+	signoff validate build/signoff/rot_tile_drc_extra.toml
+	signoff run build/signoff/rot_tile_drc_extra.toml --only drc --out $(TILE_DRC_EXTRA_DIR) -v
+
+# The kit's antenna deck made stricter: a gate counts as protected only by a
+# diode on its own net, and no net that only a higher metal joins to a driver
+# is passed. The deck is written at run time from the kit's own and kept in the
+# build folder. The sign-off command runs the kit's deck unchanged; this target
+# runs the stricter copy once on the top's final GDS (tiles included). KLayout
+# exits 0 even when it cannot write its report, so only the report's count
+# decides.
+.PHONY: baffin_doa-antenna-strict antenna-strict-selftest
+ANTENNA_STRICT_DIR := build/signoff/antenna_strict
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS := 4
+
+$(ANTENNA_STRICT_DIR)/strict.drc: $(KIT_DRC_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $< > $@.new
+	grep -q "put('has_diode', 0)" $@.new
+	grep -q '{ "d" => diode, var =>' $@.new
+	grep -q "area(d) > 0.16 ? 0 : area(" $@.new
+	grep -q "^script_dir = '$(KIT_DRC_DECKS)'" $@.new
+	mv $@.new $@
+
+baffin_doa-antenna-strict: $(TOP_BUILD)/6_final.gds $(ANTENNA_STRICT_DIR)/strict.drc
+	klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc -rd input=$(abspath $(TOP_BUILD)/6_final.gds) -rd topcell=baffin_doa \
+	    -rd report=$(abspath $(ANTENNA_STRICT_DIR))/baffin_doa.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	    > $(ANTENNA_STRICT_DIR)/baffin_doa.log 2>&1
+	$(PYTHON) verify/antenna/antenna_report.py $(ANTENNA_STRICT_DIR)/baffin_doa.lyrdb
+
+# The same deck and count on a gate with a long wire and no diode must fail.
+antenna-strict-selftest: $(ANTENNA_STRICT_DIR)/strict.drc
+	$(PYTHON) verify/antenna/make_bad_gds.py $(ANTENNA_STRICT_DIR)/bad.gds
+	klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_STRICT_DIR))/bad.gds -rd topcell=bad \
+	    -rd report=$(abspath $(ANTENNA_STRICT_DIR))/bad.lyrdb -rd threads=1 > $(ANTENNA_STRICT_DIR)/bad.log 2>&1
+	! $(PYTHON) verify/antenna/antenna_report.py $(ANTENNA_STRICT_DIR)/bad.lyrdb > $(ANTENNA_STRICT_DIR)/bad.txt
+	cat $(ANTENNA_STRICT_DIR)/bad.txt
+	grep -q '^FAIL antenna: [1-9][0-9]* markers' $(ANTENNA_STRICT_DIR)/bad.txt
+	@echo "antenna-strict-selftest: the check failed on the damaged layout, as it must"
