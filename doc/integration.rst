@@ -266,11 +266,14 @@ Not run or not checked
   beyond their Liberty models; their figures are the kit's.
 - The tiles are black boxes in the top's DRC and LVS, which rely on the
   tile's own sign-off.
-- The top's sign-off DRC leaves out the kit's extra rules, as the sign-off
-  command allows for a design of this size. They were run once on the final
-  layout, with 0 markers, on the GDS of an earlier clean build of the same
-  layout (run 023), not on the release run's own file.
-- Density, metal fill and the stricter antenna deck were not run.
+- The sign-off DRC of both levels leaves out the kit's extra rules, as the
+  sign-off command allows for designs of this size. They were run once on
+  the release run's own GDS files, with 0 markers, at the top (run 024, tiles
+  and SRAMs as black boxes) and in the tile (run 025).
+- A stricter antenna deck, which counts only a diode on a gate's own net,
+  ran once on the release run's top GDS with tiles and SRAMs included: 0
+  markers (run 026).
+- Density and metal fill were not run.
 - The block was not placed in a chip grid: the supply hook-up above is not
   checked by any DRC, and no chip-level timing was run with these models.
 - Equivalence is proven with ``scan_en`` and ``test_mode`` at 0; the scan

@@ -160,6 +160,12 @@ Own checks
      - The top's slow and fast Liberty models against flat timing: snapshot
        setup and hold, result clock-to-output, clock insertion, each within
        0.05 ns or 5% (``verify/liberty/check_liberty.py``)
+   * - ``make baffin_doa-antenna-strict``
+     - The kit's antenna deck made stricter (only a diode on a gate's own net
+       protects it) on the top's final GDS, tiles and SRAMs included; no
+       marker allowed (``verify/antenna/antenna_report.py``). Run once, not
+       part of ``make signoff`` (run 026); ``make antenna-strict-selftest``
+       shows it failing on a gate with a 200 um wire and no diode
 
 Each of these was seen to fail on a deliberately damaged input (a cut scan
 input, a selected SRAM, a removed reset, a swapped gate, a halved period, a

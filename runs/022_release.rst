@@ -142,3 +142,6 @@ the same build folder, had failed at once on the tile's RTL list. The
 attempt's top ``--release`` run was stopped when the release commit moved,
 and the release run above was started on 80712c1. The extra DRC rules ran on
 the attempt's top GDS, from 18:53 to 19:41 UTC, with 0 markers (run 024).
+
+After the run, ``make layout-picture`` in the release build wrote
+``doc/images/baffin_doa.png`` byte for byte as committed.

@@ -270,3 +270,33 @@ the adjusted capacity. Area is standard-cell area.
      - 0
      -
      - top extra DRC, final
+   * - 024
+     - top
+     - extra DRC (release GDS)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top extra DRC, release
+   * - 025
+     - tile
+     - extra DRC (release GDS)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - tile extra DRC
+   * - 026
+     - top
+     - strict antenna (release GDS)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - strict antenna
