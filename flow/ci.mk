@@ -1,10 +1,10 @@
 # Checks run on every landing
 
-.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-early-top ci-top-floorplan
+.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-early-top ci-top-floorplan ci-antenna
 
 SIGNOFF_OUT := build/signoff
 
-ci: ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-top-floorplan
+ci: ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-top-floorplan ci-antenna
 
 # reference model and the generated cases
 ci-model:
@@ -32,3 +32,6 @@ ci-early-top: rot_tile-views $(TOP_BUILD)/1_synth.v
 
 # the top's floorplan and scan targets on its placed layout
 ci-top-floorplan: baffin_doa-check
+
+# the stricter antenna deck and its count fail on a gate with a long wire
+ci-antenna: antenna-strict-selftest
