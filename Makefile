@@ -7,6 +7,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 STAMP := $(PYTHON) flow/common/stamp.py
 
+# The machine's kit and the OpenROAD flow scripts, whose IHP SG13G2 platform
+# gives the RC, extraction and layer-map files
+$(foreach var,PDK_ROOT FLOW_HOME,$(if $(wildcard $($(var))),,$(error $(var) must name an existing folder (now '$($(var))'))))
+
 include tools/tools.mk
 
 .PHONY: all FORCE rot_tile-synth rot_tile-floorplan rot_tile-place rot_tile-report \
