@@ -300,3 +300,13 @@ the adjusted capacity. Area is standard-cell area.
      - 0
      -
      - strict antenna
+   * - 027
+     - both
+     - repeat of 022, a091a37
+     - +0.609 / +0.198
+     - 0 / 0
+     - +0.047 / +0.049
+     -
+     - 0 / 0
+     - 444,161 / 480,134
+     - repeat
