@@ -105,6 +105,21 @@ $(POWER_BUILD)/%/figures.txt: $(POWER_BUILD)/%/window.saif checks-force
 	    || { tail -20 $(POWER_BUILD)/$*/power.log; exit 1; }
 	@test -f $@ || { tail -20 $(POWER_BUILD)/$*/power.log; exit 1; }
 
+# Power split by kind of cell, from the runs' per-cell reports. The split must
+# also fail on an idle run whose per-cell report lost its last line.
+POWER_SPLIT = $(PYTHON) verify/power/power_split.py --top-netlist $(CHECKS_TOP_NETLIST) \
+    --tile-netlist $(CHECKS_TILE_NETLIST) --top-synth $(TOP_BUILD)/1_synth.v --tile-synth $(TILE_BUILD)/1_synth.v
+
+.PHONY: power-split
+power-split: power-ratios
+	@$(POWER_SPLIT) --build $(POWER_BUILD) --rst $(POWER_BUILD)/split.rst | tee $(POWER_BUILD)/split.txt
+	@rm -rf $(POWER_BUILD)/damaged && mkdir -p $(POWER_BUILD)/damaged/idle
+	@cp $(POWER_BUILD)/idle/power.rpt $(POWER_BUILD)/idle/memories.rpt $(POWER_BUILD)/damaged/idle/
+	@sed '$$d' $(POWER_BUILD)/idle/instances.rpt > $(POWER_BUILD)/damaged/idle/instances.rpt
+	@! $(POWER_SPLIT) --build $(POWER_BUILD)/damaged --runs idle > $(POWER_BUILD)/damaged/split.txt
+	@grep '^FAIL' $(POWER_BUILD)/damaged/split.txt
+	@echo 'power-split: the split failed on the damaged report, as it must'
+
 power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
 	@$(PYTHON) verify/power/power_ratios.py --build $(POWER_BUILD) --idle-limit $(POWER_IDLE_LIMIT) \
 	    --quarter-limit $(POWER_QUARTER_LIMIT) --annotated-min $(POWER_ANNOTATED_MIN) \

@@ -60,6 +60,8 @@ close $missing
 set memories [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
 report_power -digits 6 > $::env(POWER_OUT)/power.rpt
 report_power -instances $memories -digits 6 > $::env(POWER_OUT)/memories.rpt
+# Every cell on its own, for the split of the power by kind (power_split.py)
+report_power -instances [sta::network_leaf_instances] -digits 9 > $::env(POWER_OUT)/instances.rpt
 set figures [open $::env(POWER_OUT)/figures.txt w]
 puts $figures "pins $pins"
 puts $figures "annotated $annotated"
