@@ -605,3 +605,189 @@ The insertion budget is stated before the 5% late derate: 2.1 ns from the
 clock port to a tile's ``clk`` pin and 2.0 ns inside the tile, which is
 4.31 ns derated against the limit of 4.6 ns. The flat skew limit over all flops
 and memory clock pins is 0.7 ns.
+
+Power
+-----
+
+Standard-cell power is measured at the typical corner on the final netlists
+and extracted parasitics of both levels, with the activity of three
+testbench runs: full load (one update every 10 cycles), quarter load (one
+every 40) and idle. The verification plan's power check describes the
+windows. The six SRAMs are reported apart and are not counted.
+
+The table splits release 1.0 by kind of cell at each level (run 028, which
+rebuilt the 1.0 layouts, by ``make power-split``). The four tiles are added
+together. A clock buffer is ahead of the gates when no clock gate lies
+between it and ``clk``, and behind them otherwise. Cell counts are those of
+the power report, so logic here leaves out the registers and the clock
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 10 11 11 10
+
+   * - Level
+     - Kind
+     - Cells
+     - Full load (mW)
+     - Quarter load (mW)
+     - Idle (mW)
+   * - Top
+     - Clock trunk, taps and branch heads, ahead of the gates
+     - 53
+     - 0.854
+     - 0.854
+     - 0.854
+   * - Top
+     - Clock delay chains ahead of the gates
+     - 156
+     - 0.488
+     - 0.488
+     - 0.488
+   * - Top
+     - Leaf trees and group buffers ahead of the gates
+     - 129
+     - 0.940
+     - 0.940
+     - 0.940
+   * - Top
+     - Clock delay chains behind clock gates
+     - 898
+     - 0.181
+     - 0.069
+     - 0.029
+   * - Top
+     - Leaf trees and group buffers behind clock gates
+     - 2,135
+     - 1.465
+     - 0.605
+     - 0.289
+   * - Top
+     - Clock gates
+     - 136
+     - 0.258
+     - 0.225
+     - 0.214
+   * - Top
+     - Registers
+     - 4,810
+     - 3.885
+     - 1.948
+     - 1.193
+   * - Top
+     - Logic
+     - 6,535
+     - 0.613
+     - 0.259
+     - 0.122
+   * - Top
+     - Repair buffers
+     - 4,556
+     - 1.397
+     - 0.612
+     - 0.328
+   * - Top
+     - Hold buffers
+     - 695
+     - 0.187
+     - 0.047
+     - 0.001
+   * - Top
+     - Tie, antenna and fill cells
+     - 2,267
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Top
+     - Scan chain output buffers
+     - 1
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Four tiles
+     - Clock tree ahead of the gates
+     - 304
+     - 3.446
+     - 3.446
+     - 3.446
+   * - Four tiles
+     - Clock tree behind clock gates
+     - 4,472
+     - 29.266
+     - 9.593
+     - 0.002
+   * - Four tiles
+     - Clock gates
+     - 448
+     - 2.106
+     - 1.024
+     - 0.170
+   * - Four tiles
+     - Registers
+     - 17,120
+     - 78.459
+     - 21.572
+     - 0.988
+   * - Four tiles
+     - Logic
+     - 49,376
+     - 20.840
+     - 5.177
+     - 0.006
+   * - Four tiles
+     - Repair buffers
+     - 10,952
+     - 2.810
+     - 0.686
+     - 0.001
+   * - Four tiles
+     - Hold buffers
+     - 1,864
+     - 0.902
+     - 0.219
+     - 0.001
+   * - Four tiles
+     - Tie, antenna and fill cells
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Four tiles
+     - Scan chain output buffers
+     - 16
+     - 0.009
+     - 0.002
+     - 0.000
+   * - All
+     - Standard cells
+     -
+     - 148.105
+     - 47.769
+     - 9.073
+
+At full load nine tenths of the power is in the tiles, and their registers
+alone take 78 mW. The registers' own clock pins are most of that, which the
+layout cannot change. The trees behind the tiles' clock gates take another
+29 mW, the tiles' logic 21 mW, and every kind of buffer that repair adds
+(repair, hold and the top's delay chains) less than 6 mW in all.
+
+Idle power is set by what toggles with every gate shut:
+
+* The tiles' trees ahead of their gates (3.45 mW). Each tile has 76 such
+  buffers, 29 of them ``buf_8`` and ``buf_16``, for 24 gates and 97 ungated
+  control registers spread over the whole tile.
+* The top's clock ahead of its gates (2.28 mW). The trunk and branch heads
+  take 0.85 mW, the leaf trees of the logic branch and of the ungated group
+  0.94 mW, and the delay chains of the memories, the reset synchronizer and
+  the ungated group 0.49 mW.
+* The receiver's port registers (0.80 mW). Their gate opens on
+  ``snapshot_ready`` alone, so in idle they load the port's changing data in
+  every cycle, and the hold delay cells behind the snapshot inputs toggle
+  with it (0.3 mW of the top's repair).
+* The registers outside every gate (0.99 mW in the tiles, 0.39 mW at the
+  top) and the gates' own clock pins (0.38 mW).
+
+The delay chains behind the top's gates, which are a quarter of the top's
+cells, take only 0.03 mW in idle and 0.18 mW at full load. The 25% cut in
+idle power of release 1.1 therefore has to come from the trees ahead of the
+gates and from the receiver's port registers.
