@@ -310,3 +310,23 @@ the adjusted capacity. Area is standard-cell area.
      - 0 / 0
      - 444,161 / 480,134
      - repeat
+   * - 028
+     - both
+     - 1.0 rebuilt, power split
+     - +0.609 / +0.198
+     - 0 / 0
+     - +0.047 / +0.049
+     -
+     - 0 / 0
+     - 444,161 / 480,134
+     - power split
+   * - 029
+     - both
+     - 1.0 on the kit's library
+     - +0.546 / +0.099
+     - 0 / 0
+     - +0.017 / +0.015
+     -
+     -
+     -
+     - correlation
