@@ -3,14 +3,15 @@
 .PHONY: handoff handoff-views handoff-check
 
 HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECK_BUILD ?= $(HANDOFF_DIR)/check
 # The top build that the views are made from. Pointing this at a copy elsewhere leaves the copy as it is, since no
 # rule of the flow matches its files.
 HANDOFF_TOP ?= $(TOP_BUILD)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),baffin_doa_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := baffin_doa.gds baffin_doa.lef baffin_doa.v \
-    $(foreach corner,$(HANDOFF_CORNERS),baffin_doa_$(corner).lib baffin_doa_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),baffin_doa_$(mode).sdc)
+    $(foreach corner,$(HANDOFF_CORNERS),baffin_doa_$(corner).lib baffin_doa_$(corner).spef) $(HANDOFF_SDCS)
 
 handoff: handoff-views handoff-check
 
@@ -23,22 +24,25 @@ handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 # $(call handoff_require,FILES) fails on the first file that is missing or empty
 handoff_require = for file in $(1); do test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
 
-# Constraints of each mode
-# The views leave the drivers out, so that no arc counts the port's driving cell.
-$(HANDOFF_DIR)/baffin_doa_%.sdc: constraints/baffin_doa/%.sdc
-	@mkdir -p $(HANDOFF_DIR)
+# Constraints of each mode as the block was closed with them, less the drivers, so that no arc of the models counts
+# the port's driving cell. The models and the hand-off SDC files are made from these, and the model check reads
+# their derates.
+$(HANDOFF_CHECK_BUILD)/baffin_doa_%.sdc: constraints/baffin_doa/%.sdc
+	@mkdir -p $(HANDOFF_CHECK_BUILD)
 	grep -v '^set_driving_cell' $< > $@
 	@$(call handoff_require,$@)
+
+HANDOFF_FUNC_SDC := $(HANDOFF_CHECK_BUILD)/baffin_doa_func.sdc
 
 # Timing models, parasitics, netlist and written abstract
 # One session a corner, logged beside the views, on sign-off's RC corners (flow/common/parasitics.tcl).
 handoff_session = $(TOP_STAGE_ENV) STAGE_DIR=$(HANDOFF_TOP) HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
-    HANDOFF_SDC=$(HANDOFF_DIR)/baffin_doa_func.sdc RCX_RULES=$(TOP_RCX_RULES) \
+    HANDOFF_SDC=$(HANDOFF_FUNC_SDC) RCX_RULES=$(TOP_RCX_RULES) \
     $(PNR) $(HANDOFF_DIR)/logs/handoff_$(1).log $(TOP_FLOW)/handoff.tcl > /dev/null \
     || { tail -20 $(HANDOFF_DIR)/logs/handoff_$(1).log; exit 1; }
 
 $(HANDOFF_DIR)/baffin_doa_slow.lib $(HANDOFF_DIR)/baffin_doa_slow.spef $(HANDOFF_DIR)/baffin_doa_written.lef \
-    $(HANDOFF_DIR)/baffin_doa.v &: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_DIR)/baffin_doa_func.sdc $(TOP_FLOW)/handoff.tcl \
+    $(HANDOFF_DIR)/baffin_doa.v &: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_FUNC_SDC) $(TOP_FLOW)/handoff.tcl \
         flow/common/parasitics.tcl flow/handoff.mk
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo 'handoff: slow corner'
@@ -67,10 +71,37 @@ $(HANDOFF_DIR)/baffin_doa.gds: $(HANDOFF_TOP)/6_final.gds
 	cp $< $@
 	@$(call handoff_require,$@)
 
+# Hand-off constraints, one file a mode and corner
+# The budgets count from a register's clock pin, which the block's timing model does not have, so each file takes
+# them as numbers from the final layout with its corner's parasitics. The session is openroad on the DEF, because
+# sign-off times the block in openroad and the layout tool's timer reads an output's reference pin otherwise.
+HANDOFF_SIGNOFF_SDC := /opt/signoff/sdc.tcl
+HANDOFF_SDC_THREADS := 4
+HANDOFF_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_MEMORY_LEFS) $(TOP_TILE_LEF)
+HANDOFF_LIBS.slow = $(TOP_SLOW_LIBS) $(TOP_TILE_VIEWS)/rot_tile_slow.lib
+HANDOFF_LIBS.fast = $(TOP_FAST_LIBS) $(TOP_TILE_FAST_LIB)
+
+# $(call handoff_timer,CORNER,SCRIPT,LOG,VARIABLES): one openroad session on the final top
+handoff_timer = env HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(HANDOFF_LIBS.$(1))" \
+    HANDOFF_DEF=$(HANDOFF_TOP)/6_final.def HANDOFF_SPEF=$(HANDOFF_DIR)/baffin_doa_$(1).spef $(4) \
+    openroad -exit -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) $(2) > $(3) 2>&1 \
+    || { tail -20 $(3); exit 1; }
+
+define handoff_sdc_rule
+$(HANDOFF_DIR)/baffin_doa_$(1)_$(2).sdc: $(HANDOFF_CHECK_BUILD)/baffin_doa_$(1).sdc \
+        $(HANDOFF_DIR)/baffin_doa_$(2).spef $(HANDOFF_TOP)/6_final.def $(TOP_FLOW)/handoff_sdc.tcl
+	@echo 'handoff: $(1) constraints, $(2) corner'
+	@rm -f $$@
+	@$$(call handoff_timer,$(2),$(TOP_FLOW)/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/sdc_$(1)_$(2).log, \
+	    HANDOFF_MODE_SDC=$(HANDOFF_CHECK_BUILD)/baffin_doa_$(1).sdc HANDOFF_SOURCE=constraints/baffin_doa/$(1).sdc \
+	    HANDOFF_SIGNOFF_SDC=$(HANDOFF_SIGNOFF_SDC) HANDOFF_CORNER=$(2) HANDOFF_OUT=$$@)
+	@$$(call handoff_require,$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
 # Models against flat timing
 # The flat figures come from the final netlists and parasitics of both levels' sign-off runs (CHECKS_TOP_SIGNOFF,
 # CHECKS_TILE_SIGNOFF), so they share neither extraction nor netlist with the models.
-HANDOFF_CHECK_BUILD ?= $(HANDOFF_DIR)/check
 HANDOFF_INPUTS := snapshot_*
 HANDOFF_OUTPUTS := result_*
 HANDOFF_LOAD := 0.020
@@ -79,7 +110,7 @@ HANDOFF_TOLERANCE_SHARE := 0.05
 HANDOFF_ESTIMATE_CELLS := RM_IHPSG13_*
 
 define handoff_check_rule
-$(HANDOFF_CHECK_BUILD)/$(1)/port_timing.tsv: $(HANDOFF_DIR)/baffin_doa_$(1).lib $(HANDOFF_DIR)/baffin_doa_func.sdc \
+$(HANDOFF_CHECK_BUILD)/$(1)/port_timing.tsv: $(HANDOFF_DIR)/baffin_doa_$(1).lib $(HANDOFF_FUNC_SDC) \
         verify/liberty/port_timing.tcl checks-force
 	@$$(call checks_require,$(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(call checks_libs,$(1)) \
 	    $(call checks_top_spef,$(1)) $(call checks_tile_spef,$(1)))
@@ -88,7 +119,7 @@ $(HANDOFF_CHECK_BUILD)/$(1)/port_timing.tsv: $(HANDOFF_DIR)/baffin_doa_$(1).lib 
 	@mkdir -p $(HANDOFF_CHECK_BUILD)/$(1)
 	@env PORT_LIBS="$(call checks_libs,$(1))" PORT_NETLISTS="$(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST)" \
 	    PORT_TOP_SPEF=$(call checks_top_spef,$(1)) PORT_TILE_SPEF=$(call checks_tile_spef,$(1)) \
-	    PORT_SDC=$(HANDOFF_DIR)/baffin_doa_func.sdc PORT_INPUTS='$(HANDOFF_INPUTS)' PORT_OUTPUTS='$(HANDOFF_OUTPUTS)' \
+	    PORT_SDC=$(HANDOFF_FUNC_SDC) PORT_INPUTS='$(HANDOFF_INPUTS)' PORT_OUTPUTS='$(HANDOFF_OUTPUTS)' \
 	    PORT_LOAD=$(HANDOFF_LOAD) \
 	    PORT_OUT=$$@ $$(call checks_session,verify/liberty/port_timing.tcl,$(HANDOFF_CHECK_BUILD)/$(1)/timing.log) \
 	    || { tail -20 $(HANDOFF_CHECK_BUILD)/$(1)/timing.log; exit 1; }
