@@ -1,6 +1,6 @@
 # Views of the top for integration
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check handoff-sdc-check handoff-sdc-selftest
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_BUILD ?= $(HANDOFF_DIR)/check
@@ -13,7 +13,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 HANDOFF_VIEWS := baffin_doa.gds baffin_doa.lef baffin_doa.v \
     $(foreach corner,$(HANDOFF_CORNERS),baffin_doa_$(corner).lib baffin_doa_$(corner).spef) $(HANDOFF_SDCS)
 
-handoff: handoff-views handoff-check
+handoff: handoff-views handoff-check handoff-sdc-check handoff-sdc-selftest
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@for view in $(HANDOFF_VIEWS); do \
@@ -138,6 +138,50 @@ handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_BUILD)/$(corn
 	        --estimate-cells '$(HANDOFF_ESTIMATE_CELLS)' || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff check: failed at$$failed"; exit 1; fi
+
+# Hand-off constraints read alone
+# Each file is read in a fresh session with only the block's timing model of its corner, behind a wrapper with the
+# block's ports. Any error or warning fails, and so does a port without a delay.
+HANDOFF_SDC_BUILD := $(HANDOFF_CHECK_BUILD)/sdc
+HANDOFF_WRAPPER := $(HANDOFF_SDC_BUILD)/baffin_doa_wrapper.v
+
+$(HANDOFF_WRAPPER): $(HANDOFF_DIR)/baffin_doa_slow.lib verify/handoff/wrapper.py verify/liberty/check_liberty.py
+	@mkdir -p $(dir $@)
+	@$(PYTHON) verify/handoff/wrapper.py $< $@
+
+# $(call handoff_sdc_check,SDC,CORNER,LOG) gives the check's status
+handoff_sdc_check = { test -s $(1) || { echo "$(1) is missing or empty"; false; }; } \
+    && { env SDC_CHECK_SDC=$(1) SDC_CHECK_LIB=$(HANDOFF_DIR)/baffin_doa_$(2).lib SDC_CHECK_NETLIST=$(HANDOFF_WRAPPER) \
+        SDC_CHECK_TOP=baffin_doa_wrapper sta -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit \
+        verify/handoff/check_sdc.tcl > $(3) 2>&1 || { tail -20 $(3); false; }; } \
+    && { ! grep -E '^(Warning|Error|ERROR)' $(3) || { echo "$(1): the session above warned or failed"; false; }; } \
+    && { grep -v '^PASS' $(3); grep '^PASS' $(3) || { echo "$(1): no PASS line in $(3)"; false; }; }
+
+handoff-sdc-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)) \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/baffin_doa_$(corner).lib) $(HANDOFF_WRAPPER) \
+        verify/handoff/check_sdc.tcl
+	@failed=""; \
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        log=$(HANDOFF_SDC_BUILD)/$${mode}_$${corner}.log; \
+	        $(call handoff_sdc_check,$(HANDOFF_DIR)/baffin_doa_$${mode}_$${corner}.sdc,$${corner},$$log) \
+	            || failed="$$failed $${mode}_$${corner}"; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff sdc check: failed at$$failed"; exit 1; fi
+
+# The same check on a copy that sources a missing file must fail.
+HANDOFF_SDC_SELFTEST := $(HANDOFF_CHECK_BUILD)/selftest
+handoff-sdc-selftest: $(HANDOFF_DIR)/baffin_doa_func_slow.sdc $(HANDOFF_DIR)/baffin_doa_slow.lib $(HANDOFF_WRAPPER) \
+        verify/handoff/check_sdc.tcl
+	@rm -rf $(HANDOFF_SDC_SELFTEST)
+	@mkdir -p $(HANDOFF_SDC_SELFTEST)
+	@cp $< $(HANDOFF_SDC_SELFTEST)/damaged.sdc
+	@echo 'source $(abspath $(HANDOFF_SDC_SELFTEST))/missing.tcl' >> $(HANDOFF_SDC_SELFTEST)/damaged.sdc
+	@if $(call handoff_sdc_check,$(HANDOFF_SDC_SELFTEST)/damaged.sdc,slow,$(HANDOFF_SDC_SELFTEST)/damaged.log); then \
+	    echo 'handoff sdc selftest: FAIL, the check passed an SDC that sources a missing file'; exit 1; \
+	fi
+	@echo 'handoff sdc selftest: PASS, the check failed on an SDC that sources a missing file'
 
 # The README's small picture of the final layout
 .PHONY: layout-picture
