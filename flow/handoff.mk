@@ -1,6 +1,6 @@
 # Views of the top for integration
 
-.PHONY: handoff handoff-views handoff-check handoff-sdc-check handoff-sdc-selftest
+.PHONY: handoff handoff-views handoff-check handoff-sdc-check handoff-sdc-selftest handoff-sdc-compare
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_BUILD ?= $(HANDOFF_DIR)/check
@@ -182,6 +182,31 @@ handoff-sdc-selftest: $(HANDOFF_DIR)/baffin_doa_func_slow.sdc $(HANDOFF_DIR)/baf
 	    echo 'handoff sdc selftest: FAIL, the check passed an SDC that sources a missing file'; exit 1; \
 	fi
 	@echo 'handoff sdc selftest: PASS, the check failed on an SDC that sources a missing file'
+
+# Each hand-off SDC against the constraints it was resolved from, port by port on the flat top. Not part of
+# handoff: it takes two sessions a mode and corner.
+HANDOFF_SDC_TOLERANCE := 0.0002
+
+define handoff_sdc_compare_rule
+$(HANDOFF_SDC_BUILD)/$(1)_$(2)_compare.txt: $(HANDOFF_DIR)/baffin_doa_$(1)_$(2).sdc \
+        $(HANDOFF_CHECK_BUILD)/baffin_doa_$(1).sdc verify/handoff/port_slacks.tcl verify/handoff/compare_slacks.py
+	@echo 'handoff sdc compare: $(1), $(2) corner'
+	@mkdir -p $(HANDOFF_SDC_BUILD)
+	@$$(call handoff_timer,$(2),verify/handoff/port_slacks.tcl,$(HANDOFF_SDC_BUILD)/$(1)_$(2)_reference.log, \
+	    PORT_SDC=$(HANDOFF_CHECK_BUILD)/baffin_doa_$(1).sdc PORT_OUT=$(HANDOFF_SDC_BUILD)/$(1)_$(2)_reference.tsv)
+	@$$(call handoff_timer,$(2),verify/handoff/port_slacks.tcl,$(HANDOFF_SDC_BUILD)/$(1)_$(2)_numbers.log, \
+	    PORT_SDC=$$< PORT_OUT=$(HANDOFF_SDC_BUILD)/$(1)_$(2)_numbers.tsv)
+	@$(PYTHON) verify/handoff/compare_slacks.py $(HANDOFF_SDC_BUILD)/$(1)_$(2)_reference.tsv \
+	    $(HANDOFF_SDC_BUILD)/$(1)_$(2)_numbers.tsv --tolerance $(HANDOFF_SDC_TOLERANCE) > $$@.new \
+	    || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_sdc_compare_rule,$(mode),$(corner)))))
+
+handoff-sdc-compare: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF_SDC_BUILD)/$(mode)_$(corner)_compare.txt))
 
 # The README's small picture of the final layout
 .PHONY: layout-picture
