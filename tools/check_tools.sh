@@ -5,7 +5,7 @@
 set -uo pipefail
 
 missing=0
-for tool in signoff gatesyn laypnr poppy eqcheck verilator yosys klayout openroad convert; do
+for tool in signoff gatesyn laypnr poppy eqcheck verilator yosys klayout openroad sta convert; do
   if ! command -v "$tool" > /dev/null; then
     echo "missing tool: $tool"
     missing=1
