@@ -6,14 +6,24 @@ if {![file isfile $sdc] || [file size $sdc] == 0} {
   exit 1
 }
 
-read_liberty $::env(SDC_CHECK_LIB)
-read_verilog $::env(SDC_CHECK_NETLIST)
-link_design $::env(SDC_CHECK_TOP)
-
-# read_sdc stops at the first command that fails, so the rest of the file would go unread.
-if {[catch {read_sdc $sdc} message]} {
+# Every message of the reading is kept, so that a warning fails the check too. read_sdc stops at the first command
+# that fails, and the rest of the file would go unread.
+sta::redirect_string_begin
+set failed [catch {
+  read_liberty $::env(SDC_CHECK_LIB)
+  read_verilog $::env(SDC_CHECK_NETLIST)
+  link_design $::env(SDC_CHECK_TOP)
+  read_sdc $sdc
+} message]
+set said [sta::redirect_string_end]
+puts -nonewline $said
+if {$failed} {
   regsub {^Error: } $message "" message
   puts "ERROR: $message"
+  exit 1
+}
+if {[regexp -line {^(Warning|Error).*$} $said line]} {
+  puts "ERROR: reading $sdc gave '$line'"
   exit 1
 }
 if {![llength [all_clocks]]} {
