@@ -47,10 +47,12 @@ built from.
    * - ``baffin_doa_slow.spef``, ``baffin_doa_fast.spef``
      - Parasitics of the top's own nets at the two corners
      - 022
-   * - ``baffin_doa_func.sdc``, ``baffin_doa_shift.sdc``
+   * - ``baffin_doa_func_slow.sdc``, ``baffin_doa_func_fast.sdc``,
+       ``baffin_doa_shift_slow.sdc``, ``baffin_doa_shift_fast.sdc``
      - The constraints of each mode that the block was closed with, less the
-       ports' driving cells
-     - 022
+       ports' driving cells, one file a corner with the port budgets as
+       numbers (see Constraints)
+     -
 
 The Liberty models are written from the routed top with the tiles' own
 timing views, on extraction with the technology LEF's via resistances, and
@@ -200,6 +202,106 @@ Every input was timed with an ``sg13g2_buf_4`` driver and every output with a
 20 fF load. ``rst_n`` also has an 8.5 ns maximum delay from the port to the
 reset synchronizer, and its removal is checked in scan shift only.
 
+Constraints
+-----------
+
+The hand-off SDC files hold what the block was closed with in each mode: the
+clock, its uncertainty, the derates, the case analysis, the output loads, the
+budgets above and the exceptions on ``rst_n``. The ports' driving cells are
+left out, as for the timing models. The budgets count from a register's clock
+pin inside the block, which the timing model does not have, so each file gives
+every budget as a plain number against ``clk``. That pin's arrival differs
+between the corners, and each mode therefore has a file for each corner. Every
+file also sets ``clk`` propagated, because the numbers include the block's
+clock tree, and a timer counts the model's tree (``max_clock_tree_path`` and
+``min_clock_tree_path``) only for a propagated clock.
+
+``flow/baffin_doa/handoff_sdc.tcl`` writes the files in openroad, on the final
+DEF with the corner's hand-off SPEF, as sign-off times the block. It reads the
+mode's constraints with sign-off's own SDC script (``/opt/signoff/sdc.tcl``),
+takes the register clock pin that the script chose as the reference pin, and
+adds that pin's clock arrival to each input budget and takes it off each
+output budget. OpenSTA counts a delay with a reference pin from the pin's late
+arrival for ``-max`` and from its early arrival for ``-min``, at inputs and
+outputs alike, and gives no credit for clock reconvergence. We found this on a
+small netlist of two flops behind a buffered clock with 5% derates, where
+delays resolved this way gave the same slack as the reference pin on every
+check. The layout tool's own timer reads output delays otherwise
+(``tools/README.rst``). ``handoff_sdc.tcl`` stops without writing a file if a
+``source`` line, a variable or a call of the script's procedures is left that
+it cannot resolve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 18 18
+
+   * - Corner
+     - Reference pin
+     - Late, ``-max``
+     - Early, ``-min``
+   * - slow
+     - ``u_result_port.g_entry[2].data_held[13]$_DFF_P_/CLK``
+     - 3.601 ns
+     - 3.211 ns
+   * - fast
+     - ``u_collector.g_slot[6].noise_held[13]$_DFF_P_/CLK``
+     - 1.461 ns
+     - 1.287 ns
+
+Both modes have the same pin and arrivals. A ``snapshot_*`` input at the slow
+corner, for example, arrives 3.4 + 3.601 = 7.001 ns after the clock edge at
+the latest and 3.211 ns at the earliest, and a ``result_*`` output has an
+output delay of 4.25 - 3.601 = 0.649 ns for setup and -3.211 ns for hold. The
+arrivals are taken without a driver on ``clk``, as the models are, so the
+pin's midpoint at the slow corner (3.41 ns) is below sign-off's mean of
+3.48 ns. ``make
+handoff-sdc-compare`` times the flat final top port by port with each file and
+with the constraints it came from, and every port's worst setup and hold slack
+agrees within 0.1 ps at both corners in both modes.
+
+``make handoff`` reads each file alone in a fresh OpenSTA session, with only
+the timing model of its corner and a generated wrapper with the block's ports
+(``verify/handoff/check_sdc.tcl``). Any error or warning fails the check, and
+so does a missing or empty file or an input or output other than ``clk``
+without its delays. ``make handoff-sdc-selftest``, also part of ``make
+handoff``, shows that a copy which sources a missing file fails it, and
+``tests/test_handoff_sdc.py`` shows each of these faults failing on a small
+block. On the release layout the check reads these worst port slacks (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - File
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - ``baffin_doa_func_slow.sdc``
+     - +0.335
+     - +0.478
+     - +0.824
+     - +0.565
+   * - ``baffin_doa_func_fast.sdc``
+     - +2.519
+     - +0.143
+     - +2.856
+     - +0.241
+   * - ``baffin_doa_shift_slow.sdc``
+     - +26.085
+     - +0.478
+     - +26.574
+     - +0.565
+   * - ``baffin_doa_shift_fast.sdc``
+     - +28.269
+     - +0.143
+     - +28.606
+     - +0.241
+
+The worst input setup is at ``result_ready``, the worst input hold at
+``snapshot_data[25]`` and the worst output hold at ``result_data[18]`` in
+every file.
+
 Reset and scan
 --------------
 
@@ -278,5 +380,11 @@ Not run or not checked
   checked by any DRC, and no chip-level timing was run with these models.
 - Equivalence is proven with ``scan_en`` and ``test_mode`` at 0; the scan
   paths are checked by the shift simulation of all 20 chains only.
+- The timing models are written in functional mode. With them, the scan shift
+  files time the functional paths, and ``rst_n``'s path straight to the flops
+  in scan shift, its hold included, is timed only on the block's own layout.
+- The models hold the block's clock tree inside their arcs, so a timer cannot
+  take the clock latency out of ``rst_n``'s 8.5 ns bound as the flat timing
+  does. With the models that bound shows more slack than on the layout.
 - Power counts no glitches, and IR drop is static with ideal supplies at the
   TopMetal2 straps.
