@@ -546,6 +546,51 @@ The synchronized ``rst_n`` runs along all four tiles, so it gets 3.4 ns
 outside. ``tile_index`` is tied at the top and gets 0.5 ns. In scan shift every
 port gets a quarter of the 40 ns period.
 
+Transition limits
+-----------------
+
+The kit's Liberty characterises every cell for input transitions up to
+2.51 ns, with delay table points at 0.64, 1.26 and 2.51 ns and setup and hold
+table points at 0.52, 1.26 and 2.51 ns. Release 1.0 set no limit of its own,
+so only that bound held, and the worst flat path of run 021 had a data net
+with a 1.86 ns transition. Each level's SDC sets two limits in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Nets
+     - Limit
+     - What sets it
+   * - Data
+     - 1.0 ns
+     - Table range and the error of a transition that is estimated wrong
+   * - Clock
+     - 0.2 ns
+     - Sign-off's 150 ps at register clock pins at the typical corner
+
+For data we take the lower of two bounds. First, a lookup should stay below
+the 1.26 ns table point, and sign-off reads the slow corner's wire
+capacitance 1.12 times the flow's estimate, so the flow may leave at most
+about 1.1 ns. Second, a cell's delay grows by 0.30 to 0.36 ns for each ns of
+input transition between 0.64 and 1.26 ns at the slow corner (``nand2_1``,
+``nand4_1``, ``a21oi_1``), and the transition of a long net is as uncertain
+as its capacitance, which differs by about 11% between the flow's estimate
+and sign-off. At 1.0 ns that error moves the next stage by about 0.035 ns,
+below the 0.05 ns hold uncertainty; at the 1.86 ns of run 021 it was 0.07 ns.
+A limit of 1.0 ns is also 12% of the period.
+
+A clock buffer's output transition is 1.54 times longer at the slow corner
+than at the typical one (``buf_2`` to ``buf_16``), so sign-off's 150 ps at
+typical corresponds to 0.23 ns at slow. The clock limit of 0.2 ns keeps the
+slow corner, which binds, inside it with room for the extraction. The tree
+builder takes the limit as its aim, which also sets how large its buffers
+are (see Power).
+
+Timed at the slow corner on their sign-off parasitics, the 1.0 layouts broke
+the limits on 155 nets at the top, a few of them clock nets of the top's
+ungated register group, and on 13 nets in the tile.
+
 Floorplan
 ---------
 

@@ -22,6 +22,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Transition limits
+# Data nets stay below the cells' 1.26 ns table point, and clock pins under
+# 150 ps at the typical corner, with room for the extraction.
+set_max_transition 1.0 [current_design]
+set_max_transition 0.2 -clock_path [get_clocks clk]
+
 # port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
