@@ -61,7 +61,7 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 # depth of the estimated tree off every port path.
 set_clock_latency 0 [all_clocks]
 
-synthesize
+synthesize -effort max
 report_results
 
 set reports [dict get $options reports]
