@@ -407,6 +407,13 @@ standard-cell power. The gates are ``sg13g2_slgcp_1`` behind the
 from a register through at most two gates, because the gate's own clock
 insertion comes off its setup time.
 
+The receiver's port registers are the one gate whose enable comes from a
+port. The gate opens on ``snapshot_valid`` and ``snapshot_ready`` together,
+so the registers load only an accepted beat and stay still while the host
+drives changing data on an idle port. ``snapshot_valid`` arrives 3.4 ns after
+the mean clock arrival, and the gate sees the clock about 1 ns before the
+registers do, which still leaves its setup check with several ns of slack.
+
 Sizing
 ------
 

@@ -50,9 +50,11 @@ module snapshot_receiver
   logic        beat_last;
   logic        beat_clk;
 
+  // The beat registers load only an accepted beat, so an idle port with
+  // changing data does not toggle them
   clock_gate u_beat_gate (
     .clk      (clk),
-    .enable   (snapshot_ready),
+    .enable   (snapshot_valid & snapshot_ready),
     .test_mode(test_mode),
     .gated_clk(beat_clk)
   );
