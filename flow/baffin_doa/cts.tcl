@@ -130,7 +130,9 @@ puts "clock: trunk of $root_stages, $half_stages and $tap_stages buffers to each
 # the branch of the nearest tap, every other one on a branch from the root. Each memory has a branch of its own,
 # and so has each clock gate in the logic band that drives further gates. Behind the logic branch's leaf tree such
 # a gate put its inner gates' registers about 1 ns later than the rest. The reset synchronizer has a branch of its
-# own too, since it is clocked ahead of the rest.
+# own too, since it is clocked ahead of the rest, and so have the ungated registers of the logic band, whose tree
+# spans the band: under the logic branch they were its latest group, which left no room for a delay that the
+# branch's gates could share.
 proc outer_gate {inst} {
   if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
     return 0
@@ -174,6 +176,8 @@ foreach sink $sinks {
     dict lappend branch_sinks feed_[lsearch $gaps [tcl::mathfunc::min {*}$gaps]] $sink
   } elseif {[outer_gate $inst]} {
     dict lappend branch_sinks outer_[llength [dict keys $branch_sinks outer_*]] $sink
+  } elseif {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    dict lappend branch_sinks ungated $sink
   } else {
     dict lappend branch_sinks logic $sink
   }
@@ -294,43 +298,71 @@ foreach inst $clock_cells {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
 set_propagated_clock [all_clocks]
+source flow/common/clock_ahead.tcl
+downsize_clock_ahead $clock_port $clock_slew_aim $clock_ahead_spread
 estimate_parasitics -placement
 
 # Delays
 # Buffers go in front of a group of clock pins until the registers behind them reach their target at the slow
 # corner. The tiles' pins are delayed until the tiles' registers, as their views give them, meet the same target.
 # Each memory then leads the registers beside it by memory_lead. Groups later than the target keep their time.
-proc pad_pins {loads names target location prefix} {
-  set step 0.12
+# One cell of the delay chain between a net and the pins it drives; returns the cell
+proc insert_delay {pins master name location} {
+  set input [[lindex $pins 0] getNet]
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm $pins {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $load setDoNotTouch $kept
+  }
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  lassign $location x y
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A chain that ends on a buffer, which drives the pins, until the registers behind them reach the target at the
+# slow corner. Delay cells, where given, take the coarse steps and buffers trim the rest. A delay cell costs about
+# a fifth of the power of the buffers that it replaces, so the chains ahead of every gate (memories, reset) use
+# them. The register groups keep buffers alone: a delay cell slows less than a buffer from the slow to the fast
+# corner, and on the groups they cost some 480 hold buffers in a trial (run 030). A delay cell never drives the
+# pins, whose load would slow its edge past the clock's transition limit.
+proc pad_pins {loads names target location prefix {delay_cells {}}} {
   set added 0
   set now [lindex [arrival_spread $names slow] 0]
-  while {$target - $now > $step / 2 && $added < 60} {
-    set count [expr {max(1, int(($target - $now) / $step))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set name ${prefix}_$added
-      set input [[lindex $loads 0] getNet]
-      set output [odb::dbNet_create $::block ${name}_out]
-      $output setSigType CLOCK
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
+  if {$target - $now <= $::delay_trim / 2} {
+    return [list 0 $now]
+  }
+  set last [insert_delay $loads $::delay_buffer ${prefix}_$added $location]
+  incr added
+  set ahead [list [$last findITerm A]]
+  estimate_parasitics -placement
+  set now [lindex [arrival_spread $names slow] 0]
+
+  foreach {master step} [concat $delay_cells [list $::delay_buffer $::delay_trim]] {
+    while {$target - $now > ($master eq $::delay_buffer ? $step / 2 : $step) && $added < 60} {
+      set count [expr {max(1, int(($target - $now) / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_delay $ahead $master ${prefix}_$added $location
+        incr added
       }
-      set cell [$::db findMaster $::delay_buffer]
-      set inst [odb::dbInst_create $::block $cell $name]
-      [$inst findITerm A] connect $input
-      [$inst findITerm X] connect $output
-      lassign $location x y
-      $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-      $inst setPlacementStatus PLACED
-      set_dont_touch [get_cells $name]
-      incr added
+      estimate_parasitics -placement
+      set before $now
+      set now [lindex [arrival_spread $names slow] 0]
+      if {$now > $before} {
+        set step [expr {($now - $before) / $count}]
+      }
     }
-    estimate_parasitics -placement
-    set before $now
-    set now [lindex [arrival_spread $names slow] 0]
-    if {$now > $before} {
-      set step [expr {($now - $before) / $count}]
-    }
+  }
+  for {set index 0} {$index < $added} {incr index} {
+    set_dont_touch [get_cells ${prefix}_$index]
   }
   return [list $added $now]
 }
@@ -368,6 +400,87 @@ foreach tile $tiles {
   puts [format "clock: %s/clk delayed by %d buffers to %.3f ns" [$tile getName] $added $now]
 }
 
+# Shared delays
+# A group's own chain would repeat the delay that every group behind the same branch or gate needs, and a chain for
+# each of the 140 groups took 660 buffers. So each branch from the root or a tap, and then each gate below it, first
+# gets the delay that its latest group still lacks, and the groups keep only what is left. Branches and gates go
+# from the root down, each measured anew after the delays above it.
+proc clock_nodes_below {net} {
+  set gates {}
+  set groups {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach current $front {
+      if {[dict exists $::group_of_net [$current getName]]} {
+        lappend groups [dict get $::group_of_net [$current getName]]
+      }
+      foreach iterm [loads_of $current] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::clock_gate_cell} {
+          set gated [[$inst findITerm GCLK] getNet]
+          if {$gated ne "NULL"} {
+            lappend gates $gated
+          }
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  list $gates $groups
+}
+
+proc group_time {group} {
+  lindex [arrival_spread [dict get $::group_registers $group] slow] 0
+}
+
+set group_of_net [dict create]
+set group_registers [dict create]
+dict for {group net} $groups {
+  dict set group_of_net $net $group
+  dict set group_registers $group [lindex [clock_sinks [$block findNet $net] 0] 0]
+}
+set shared 0
+set nodes [lmap branch [dict keys $branches] { expr {[regexp {^(feed_\d|logic|outer_\d+|ungated)$} $branch] ?
+  [$block findNet [dict get $branches $branch]] : [continue]} }]
+while {[llength $nodes]} {
+  set next {}
+  foreach node $nodes {
+    set groups_below {}
+    set front [list $node]
+    while {[llength $front]} {
+      set deeper {}
+      foreach net $front {
+        lassign [clock_nodes_below $net] gates found
+        lappend groups_below {*}$found
+        lappend deeper {*}$gates
+      }
+      set front $deeper
+    }
+    lassign [clock_nodes_below $node] gates
+    lappend next {*}$gates
+    if {![llength $groups_below]} {
+      continue
+    }
+    set times [lmap group $groups_below { group_time $group }]
+    set latest [lindex $groups_below [lsearch -real $times [tcl::mathfunc::max {*}$times]]]
+    set loads [loads_of $node]
+    lassign [pad_pins $loads [dict get $group_registers $latest] $target [centre [[lindex $loads 0] getBBox]] \
+      clock_delay_shared_$shared] added now
+    if {[llength $groups_below] > 1} {
+      set order [lsort -real -decreasing $times]
+      puts [format "clock: %s, %d groups from %.3f to %.3f ns, the latest %s; %d cells, to %.3f ns" [$node getName] \
+        [llength $groups_below] [lindex $order end] [lindex $order 0] $latest $added $now]
+      puts "clock: [$node getName] group times [lmap time [lrange $order 0 5] { format %.3f $time }]"
+    }
+    incr shared
+  }
+  set nodes $next
+}
+
 set padded 0
 dict for {group net} $groups {
   set head [$block findNet $net]
@@ -385,8 +498,8 @@ dict for {group net} $groups {
 set head [$block findNet [dict get $branches reset]]
 lassign [clock_sinks $head] registers
 lassign [pad_pins [loads_of $head] $registers [expr {$target - $reset_lead}] [dict get $anchors reset] \
-  clock_delay_reset] added now
-puts [format "clock: reset synchronizer, %d buffers, %.3f ns" $added $now]
+  clock_delay_reset $delay_cells] added now
+puts [format "clock: reset synchronizer, %d cells, %.3f ns" $added $now]
 
 set branch_means [dict create]
 dict for {branch net} $branches {
@@ -440,8 +553,8 @@ dict for {branch net} $branches {
   lassign [clock_sinks $head] registers pins
   set launch [input_launch $pins slow]
   set target [expr {min($beside - $memory_lead, $launch - $memory_input_lead)}]
-  lassign [pad_pins [loads_of $head] $pins $target [dict get $anchors $branch] clock_delay_$branch] added now
-  puts [format "clock: memory branch %s, %d buffers, %.3f ns against %.3f ns beside and %.3f ns at its inputs" \
+  lassign [pad_pins [loads_of $head] $pins $target [dict get $anchors $branch] clock_delay_$branch $delay_cells] added now
+  puts [format "clock: memory branch %s, %d cells, %.3f ns against %.3f ns beside and %.3f ns at its inputs" \
     $branch $added $now $beside $launch]
 }
 global_connect

@@ -79,6 +79,8 @@ foreach memory [$block getInsts] {
 # Repair
 # Every switching port gets a buffer of its own. The clock port is left to the trunk.
 buffer_ports
+source flow/common/fanout_tree.tcl
+fanout_tree [port_buffer_net scan_en] {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 8 fanout_scan_enable
 # Repair may hang a late load straight on a port net. These nets are kept as they are, so that the buffer stays.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

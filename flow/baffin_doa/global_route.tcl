@@ -16,12 +16,39 @@ set tiles [tiles_by_index]
 
 # Antenna cells at the tiles
 # The tile's abstract states no gate area on its inputs, so the router cannot see what the nets into it collect.
-# A diode goes beside each tile input and beside each gate that a tile drives.
+# A diode goes beside each tile input and beside each gate that a tile drives, on the nets long enough to need one.
 set diode [$db findMaster $diode_cell]
+
+# Half the perimeter of a net's pins, in microns
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
+}
 set diodes 0
 proc add_diode {net box} {
+  if {[net_span $net] <= $::antenna_span} {
+    return
+  }
   set inst [odb::dbInst_create $::block $::diode antenna_tile_$::diodes]
+  # The shared tie nets are kept from repair, and take their diodes all the same.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
   $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $inst setPlacementStatus PLACED
   incr ::diodes

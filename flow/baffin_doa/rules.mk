@@ -102,14 +102,14 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan_plan.tcl $(TOP_FLOW)/floorp
     $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/query.tcl $(TOP_COMMON)
 	$(call top_stage,2_floorplan,floorplan.tcl)
 
-$(TOP_BUILD)/3_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global_place.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global_place.tcl flow/common/ties.tcl $(TOP_COMMON)
 	$(call top_stage,3_global_place,global_place.tcl)
 
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_global_place.odb $(TOP_FLOW)/scan_stitch.tcl flow/common/scan_order.py \
     $(TOP_COMMON)
 	$(call top_stage,3_scan,scan_stitch.tcl)
 
-$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/detail_place.tcl \
+$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/detail_place.tcl flow/common/fanout_tree.tcl \
     $(TOP_FLOW)/query.tcl $(TOP_COMMON)
 	$(call top_stage,3_place,detail_place.tcl)
 
@@ -117,7 +117,7 @@ $(TOP_BUILD)/reports/3_place_timing.txt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/re
 	$(call top_stage,3_place_timing,report.tcl)
 
 # Clock tree and repair at both corners
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/query.tcl \
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl flow/common/clock_ahead.tcl $(TOP_FLOW)/query.tcl \
     $(TOP_COMMON) $(TOP_TILE_FAST_LIB) $(TOP_TILE_REPORT)
 	$(call top_stage,4_cts,cts.tcl)
 

@@ -47,13 +47,19 @@ set clock_gate_cell sg13g2_slgcp_1
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 400.0
 set delay_buffer sg13g2_buf_2
+# delay cells with their first guess of a step at the slow corner, for the chains ahead of the gates
+set delay_trim 0.12
+set delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.3}
 set group_buffer sg13g2_buf_4
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cluster_size 8
-set cluster_diameter 60.0
+set cluster_diameter 120.0
 set memory_lead 0.25
 set memory_input_lead 0.3
 set group_share 0.97
+# Buffers ahead of the gates are made smaller after the tree, as in the tile
+set clock_slew_aim 0.2
+set clock_ahead_spread 0.1
 set reset_port rst_n
 set reset_lead 0.42
 
@@ -76,6 +82,11 @@ set layer_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.1}
 # Gcell edges that may end a global route over the reduced capacity, each with free tracks left
 set reduced_capacity_edges 8
 set diode_cell sg13g2_antennanp
+# A net into or out of a tile gets a diode beside the tile only if its pins span more than this. The smallest gate
+# on such a net is a tile's input buffer (0.18 um2), which the cumulative ratio of 200 allows 36 um2 of metal,
+# about 180 um of wire of the least width: enough for a route half as long again as the span and the tile's own
+# wire to its pin.
+set antenna_span 120.0
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

@@ -7,8 +7,10 @@ load_stage 6_scan_stitch
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# port buffers, then slew, load and fanout, which gives scan_en its tree
+# port buffers, the scan enable's tree, then slew, load and fanout
 buffer_ports
+source flow/common/fanout_tree.tcl
+fanout_tree [port_buffer_net scan_en] {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 8 fanout_scan_enable
 repair_design
 
 detailed_placement

@@ -12,6 +12,8 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 set_propagated_clock [all_clocks]
+source flow/common/clock_ahead.tcl
+downsize_clock_ahead clk $::env(CLOCK_SLEW_AIM) $::env(CLOCK_AHEAD_SPREAD)
 
 # port budgets from the built tree
 set ::clock_tree_built 1
