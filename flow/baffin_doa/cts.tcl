@@ -115,6 +115,11 @@ foreach tap $tap_locations index {0 1 2 3} {
 set tap_stages [stages [tcl::mathfunc::max {*}$tap_gaps]]
 
 set root_net [buffer_chain $clock_net $port_location $root_location $root_stages $trunk_buffer clock_trunk_root]
+
+# The reset synchronizer sits beside the clock port on the west edge. Its branch starts at the trunk's first
+# buffer there, which spares a wire back from the die's centre and keeps the root within the fanout limit of 8.
+set port_tap [$block findNet clock_trunk_root_1_out]
+set port_tap_location [centre [[$block findInst clock_trunk_root_1] getBBox]]
 set tap_nets {}
 foreach half $half_locations side {west east} pair {{0 1} {2 3}} {
   set half_net [buffer_chain $root_net $root_location $half $half_stages $trunk_buffer clock_trunk_$side]
@@ -192,6 +197,9 @@ foreach branch [lsort [dict keys $branch_sinks]] {
   if {[regexp {^(feed|memory)_(\d)$} $branch -> kind index]} {
     set start [lindex $tap_nets $index]
     set from [lindex $tap_locations $index]
+  } elseif {$branch eq "reset"} {
+    set start $port_tap
+    set from $port_tap_location
   } else {
     set start $root_net
     set from $root_location
@@ -567,7 +575,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -89,7 +89,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 estimate_parasitics -placement
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 # The reset reaches the tiles through its bypass only in scan test, at the slow shift clock. Once test_mode has its
 # buffer tree, timing repair therefore holds it in functional mode, and leaves scan_en free for the shift paths.
 set_case_analysis 0 [get_ports test_mode]

@@ -39,7 +39,7 @@ set_case_analysis 0 [get_ports test_mode]
 source $flow_dir/../common/parasitics.tcl
 use_lef_cut_resistances $::env(TECH_LEF)
 source $::env(ROUTED_REPAIR_HOOK)
-routed_repair $setup_margin $hold_margin $::env(RCX_RULES) $bottom $top
+routed_repair $setup_margin $hold_margin $::env(RCX_RULES) $bottom $top $slew_margin $cap_margin
 check_antennas -report_file $reports/5_route_antenna.txt
 
 save_stage 5_route

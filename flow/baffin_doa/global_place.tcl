@@ -7,7 +7,7 @@ set_thread_count $place_threads
 remove_buffers
 
 source flow/common/ties.tcl
-share_ties 8 12.0 tie
+share_ties 8 24.0 tie
 
 global_placement -density $place_density -timing_driven
 

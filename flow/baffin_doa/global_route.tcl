@@ -87,7 +87,7 @@ report_worst_slack -min -digits 3
 
 # Repair on the routes
 global_route -start_incremental
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -80,8 +80,9 @@ $(TOP_BUILD)/tile_views.stamp: $(TOP_TILE_LEF) FORCE | $(TOP_BUILD)/logs
 
 # Layout repairs the test inputs only where no case analysis holds them, so the flow's constraints leave it out.
 # The shift paths then get their hold repair in the same runs.
-$(TOP_BUILD)/flow.sdc: $(TOP_SDC) | $(TOP_BUILD)/logs
+$(TOP_BUILD)/flow.sdc: $(TOP_SDC) $(TOP_FLOW)/flow_limits.sdc | $(TOP_BUILD)/logs
 	grep -v '^set_case_analysis' $< > $@
+	cat $(TOP_FLOW)/flow_limits.sdc >> $@
 
 $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_BUILD)/tile_views.stamp
 	printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_BUILD)/1_synth_files.f

@@ -53,7 +53,7 @@ set delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.3}
 set group_buffer sg13g2_buf_4
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cluster_size 8
-set cluster_diameter 120.0
+set cluster_diameter 160.0
 set memory_lead 0.25
 set memory_input_lead 0.3
 set group_share 0.97
@@ -65,12 +65,16 @@ set reset_lead 0.42
 
 # Repair
 # Sign-off times the slow corner on about 11% more RC than the nominal rules that the flow extracts with, and the
-# collector's long paths lost 0.21 ns to that, so every setup repair aims this much higher.
-set setup_margin 0.3
+# collector's long paths lost 0.21 ns to that, so every setup repair aims this much higher. Timed on the kit's own
+# Liberty (run 029), 0.3 left the collector's worst path at +0.002 ns.
+set setup_margin 0.45
 set hold_margin 0.1
 # Sign-off also scales the slow corner's capacitance by 1.12, and a memory output extracted at 59 fF read 65.7 fF
 # against its 64 fF limit there.
 set cap_margin 15
+# The same 1.12 reaches the transition of a long net: one at 0.97 ns in the flow read 1.03 ns against the 1.0 ns
+# limit at sign-off.
+set slew_margin 15
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dll* sg13g2_dlh* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # Routing

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # port buffers, the scan enable's tree, then slew, load and fanout
 buffer_ports
 source flow/common/fanout_tree.tcl
-fanout_tree [port_buffer_net scan_en] {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 8 fanout_scan_enable
+fanout_tree [port_buffer_net scan_en] {sg13g2_buf_2 sg13g2_buf_4} 8 fanout_scan_enable
 repair_design
 
 detailed_placement

@@ -58,7 +58,7 @@ CLOCK_AHEAD_SPREAD := 0.1
 # repair
 # The setup margin keeps release 1.0's slack, which sign-off reads about
 # 0.3 ns above the flow's own figure.
-SETUP_MARGIN := 0.35
+SETUP_MARGIN := 0.5
 HOLD_MARGIN := 0.02
 HOLD_REPAIR_OPTIONS :=
 
