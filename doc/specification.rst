@@ -653,6 +653,24 @@ delayed to match the tile's internal insertion, which is read from the tile's
 Liberty view: the feed band's registers at each tap, each memory 0.2 to 0.3 ns
 earlier than its registers, and the logic band and buffers from the root.
 
+The delays are built from the root down. Each branch, and then each clock gate
+below it, first gets the delay that its latest register group still lacks,
+so that the groups behind one gate share it, and each group then keeps only
+a trim of its own. These chains are of ``buf_2``. The chains of the memory
+branches and of the reset synchronizer run ahead of every gate, so they take
+delay cells (``dlygate4sd3_1``, ``dlygate4sd1_1``) for the coarse steps and
+end on a buffer. A delay cell costs about a fifth of the power of the
+buffers it replaces, but it slows less than a buffer between the slow and
+fast corners, so on the register groups it would bring them early against
+the tiles at the fast corner. The reset synchronizer's branch starts at the
+trunk's first buffer beside the port, and the logic band's ungated registers
+have a branch of their own.
+
+Inside the tile the tree builder aims at the clock transition limit, with
+clusters of up to 8 sinks within 120 um. Behind the tree, each buffer ahead
+of the gates takes the smallest size that keeps its edge within the limit
+while the gates and ungated registers behind it move together within 0.1 ns.
+
 The insertion budget is stated before the 5% late derate: 2.1 ns from the
 clock port to a tile's ``clk`` pin and 2.0 ns inside the tile, which is
 4.31 ns derated against the limit of 4.6 ns. The flat skew limit over all flops
