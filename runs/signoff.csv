@@ -13,7 +13,7 @@ baffin_doa,exceptions,6
 baffin_doa,hold_slack_ns,0.083643
 baffin_doa,max_delays_ns,8.5
 baffin_doa,period_ns,8.5
-baffin_doa,power_mw,27.1153
+baffin_doa,power_mw,140.301
 baffin_doa,setup_slack_ns,0.159974
 baffin_doa,synth_cells,12050
 baffin_doa,timed_endpoints,23724

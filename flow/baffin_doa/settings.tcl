@@ -61,7 +61,9 @@ set group_share 0.97
 set clock_slew_aim 0.2
 set clock_ahead_spread 0.1
 set reset_port rst_n
-set reset_lead 0.42
+# At 0.42 ns the synchronizer was the earliest of all flops and memories, 0.741 ns before the latest in flat timing
+# against the 0.7 ns skew limit (run 031); removal in scan shift at the fast corner had 0.10 ns to give.
+set reset_lead 0.30
 
 # Repair
 # Sign-off times the slow corner on about 11% more RC than the nominal rules that the flow extracts with, and the
