@@ -94,6 +94,7 @@ set diode_cell sg13g2_antennanp
 # wire to its pin.
 set antenna_span 120.0
 set antenna_margin 10
+set sram_antenna_length 150.0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Scan
