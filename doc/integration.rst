@@ -5,8 +5,8 @@ Baffin-DOA is delivered as one hard block, ``baffin_doa``, with the four
 rotation tiles and six SRAMs inside it. This page is for the team that places
 it in the radar SoC. Port behaviour is in the Baffin-DOA interface, and the
 design itself in the Baffin-DOA specification. Figures name the run that gave
-them; run 022 is the release run (``make signoff`` and ``make handoff`` from a
-clean checkout of the release commit).
+them; run 033 is the release run of release 1.1 (``make signoff`` and ``make
+handoff`` from a clean checkout of the release commit).
 
 Views
 -----
@@ -27,32 +27,32 @@ built from.
    * - ``baffin_doa.gds``
      - Layout, the top's final GDS merged with the tiles', the SRAMs' and the
        cells' layouts (copied from ``build/baffin_doa/6_final.gds``)
-     - 022
+     - 033
    * - ``baffin_doa.lef``
      - Abstract for placement and routing (``flow/baffin_doa/handoff.tcl``
        writes it, ``flow/common/abstract_lanes.py`` opens the pin lanes,
        ``verify/abstract/check_abstract.py`` checks every pin; see below)
-     - 022
+     - 033
    * - ``baffin_doa_slow.lib``
      - Timing model at 1.08 V, 125 C, maximum RC (capacitance x 1.12)
-     - 022
+     - 033
    * - ``baffin_doa_fast.lib``
      - Timing model at 1.32 V, -40 C, minimum RC (capacitance x 0.88),
        written in a session of its own with only the fast libraries loaded
-     - 022
+     - 033
    * - ``baffin_doa.v``
      - Final netlist, with the tiles as instances of ``rot_tile`` and the
        SRAMs as instances of the kit's macros
-     - 022
+     - 033
    * - ``baffin_doa_slow.spef``, ``baffin_doa_fast.spef``
      - Parasitics of the top's own nets at the two corners
-     - 022
+     - 033
    * - ``baffin_doa_func_slow.sdc``, ``baffin_doa_func_fast.sdc``,
        ``baffin_doa_shift_slow.sdc``, ``baffin_doa_shift_fast.sdc``
      - The constraints of each mode that the block was closed with, less the
        ports' driving cells, one file a corner with the port budgets as
        numbers (see Constraints)
-     -
+     - 033
 
 The Liberty models are written from the routed top with the tiles' own
 timing views, on extraction with the technology LEF's via resistances, and
@@ -70,14 +70,14 @@ larger. The check fails on a damaged model (``tests/test_liberty_check.py``).
    :widths: 20 20 60
 
    * - Corner
-     - Result (run 022)
+     - Result (run 033)
      - Largest difference, model against flat
    * - slow
      - 534 of 534
-     - 0.043 ns, snapshot hold (``snapshot_data[51]``)
+     - 0.040 ns, snapshot hold (``snapshot_data[50]``)
    * - fast
      - 534 of 534
-     - 0.014 ns, snapshot hold (``snapshot_data[51]``)
+     - 0.013 ns, snapshot hold (``snapshot_data[50]``)
 
 Figures whose far end is an SRAM pin rest on the kit's SRAM models, which
 have no layout-extracted timing inside: at the fast corner the earliest clock
@@ -100,7 +100,7 @@ the top routes against, is made the same way.
 Outline and pins
 ----------------
 
-The outline is 3916.08 x 1958.04 um (2:1), with the core 15.48 um inside it
+The outline is 3900.96 x 1950.48 um (2:1), with the core 15.36 um inside it
 on the west and east and 15.12 um on the south and north. All 179 signal pins
 lie on the outline, on Metal3 on the west and east edges and on Metal2 on the
 south edge; the north edge has none.
@@ -154,21 +154,21 @@ chip's TopMetal1 stops at the outline. The abstract's TopMetal1 and TopMetal2
 obstruction covers the whole outline, the straps' ends 15.36 um inside the
 west and east edges included, so a chip grid at another pitch cannot reach
 the pins from the side: keep the pitch. Static IR drop inside the block, fed
-at every strap, is 0.06% at the top and 0.06% in a tile (sign-off ``ir``,
-run 022), against 1.5% each; the chip's grid has the rest of the 3% a rail.
+at every strap, is 0.06% at the top and 0.03% in a tile (sign-off ``ir``,
+run 033), against 1.5% each; the chip's grid has the rest of the 3% a rail.
 
 Clock
 -----
 
 ``clk`` is the only clock: 117.6 MHz (8.5 ns) in functional use and 25 MHz in
 scan shift. Inside the block it reaches every flop and every SRAM clock pin
-2.96 to 3.93 ns after the pin at the slow corner with the late derate, and
-1.22 to 1.61 ns at the fast corner (flat timing, run 022), within the 4.6 ns
-of the neighbours; the flat skew is 0.61 ns at the slow corner, against
+2.76 to 3.76 ns after the pin at the slow corner with the late derate, and
+1.13 to 1.51 ns at the fast corner (flat timing, run 033), within the 4.6 ns
+of the neighbours; the flat skew is 0.68 ns at the slow corner, against
 0.7 ns. The Liberty models give the block's clock tree as
 ``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. The port
 budgets below count from the mean clock arrival at the block's registers,
-3.48 ns at the slow corner (sign-off ``clock_latency_ns``, run 022): a chip
+3.33 ns at the slow corner (sign-off ``clock_latency_ns``, run 033): a chip
 tree that brings ``clk`` to the block's pin that much earlier than to its
 neighbours' registers lines the block up with them.
 
@@ -240,24 +240,25 @@ it cannot resolve.
      - Late, ``-max``
      - Early, ``-min``
    * - slow
-     - ``u_result_port.g_entry[2].data_held[13]$_DFF_P_/CLK``
-     - 3.601 ns
-     - 3.211 ns
+     - ``u_collector.g_tile[1].g_entry[0].data_held[16]$_DFF_P_/CLK``
+     - 3.438 ns
+     - 3.053 ns
    * - fast
-     - ``u_collector.g_slot[6].noise_held[13]$_DFF_P_/CLK``
-     - 1.461 ns
-     - 1.287 ns
+     - ``u_input_queue.g_tag[13].tag_held[8]$_DFF_P_/CLK``
+     - 1.389 ns
+     - 1.221 ns
 
 Both modes have the same pin and arrivals. A ``snapshot_*`` input at the slow
-corner, for example, arrives 3.4 + 3.601 = 7.001 ns after the clock edge at
-the latest and 3.211 ns at the earliest, and a ``result_*`` output has an
-output delay of 4.25 - 3.601 = 0.649 ns for setup and -3.211 ns for hold. The
+corner, for example, arrives 3.4 + 3.438 = 6.838 ns after the clock edge at
+the latest and 3.053 ns at the earliest, and a ``result_*`` output has an
+output delay of 4.25 - 3.438 = 0.812 ns for setup and -3.053 ns for hold. The
 arrivals are taken without a driver on ``clk``, as the models are, so the
-pin's midpoint at the slow corner (3.41 ns) is below sign-off's mean of
-3.48 ns. ``make
+pin's midpoint at the slow corner (3.25 ns) is below sign-off's mean of
+3.33 ns. ``make
 handoff-sdc-compare`` times the flat final top port by port with each file and
-with the constraints it came from, and every port's worst setup and hold slack
-agrees within 0.1 ps at both corners in both modes.
+with the constraints it came from, and on the release 1.0 layout every port's
+worst setup and hold slack agreed within 0.1 ps at both corners in both
+modes; it was not run on release 1.1.
 
 ``make handoff`` reads each file alone in a fresh OpenSTA session, with only
 the timing model of its corner and a generated wrapper with the block's ports
@@ -266,7 +267,7 @@ so does a missing or empty file or an input or output other than ``clk``
 without its delays. ``make handoff-sdc-selftest``, also part of ``make
 handoff``, shows that a copy which sources a missing file fails it, and
 ``tests/test_handoff_sdc.py`` shows each of these faults failing on a small
-block. On the release layout the check reads these worst port slacks (ns):
+block. On the release layout (run 033) the check reads these worst port slacks (ns):
 
 .. list-table::
    :header-rows: 1
@@ -278,25 +279,25 @@ block. On the release layout the check reads these worst port slacks (ns):
      - Output setup
      - Output hold
    * - ``baffin_doa_func_slow.sdc``
-     - +0.335
-     - +0.478
-     - +0.824
-     - +0.565
+     - +0.529
+     - +0.447
+     - +0.769
+     - +0.632
    * - ``baffin_doa_func_fast.sdc``
-     - +2.519
-     - +0.143
-     - +2.856
-     - +0.241
+     - +2.588
+     - +0.139
+     - +2.875
+     - +0.268
    * - ``baffin_doa_shift_slow.sdc``
-     - +26.085
-     - +0.478
-     - +26.574
-     - +0.565
+     - +26.279
+     - +0.447
+     - +26.519
+     - +0.632
    * - ``baffin_doa_shift_fast.sdc``
-     - +28.269
-     - +0.143
-     - +28.606
-     - +0.241
+     - +28.338
+     - +0.139
+     - +28.625
+     - +0.268
 
 The worst input setup is at ``result_ready``, the worst input hold at
 ``snapshot_data[25]`` and the worst output hold at ``result_data[18]`` in
@@ -334,7 +335,7 @@ Power
 
 Standard-cell power at the typical corner, from gate-level runs of the
 testbench on both levels' final netlists with the sign-off command's
-parasitics (``make power-ratios``, run 022); the SRAMs' power is listed
+parasitics (``make power-ratios``, run 033); the SRAMs' power is listed
 apart:
 
 .. list-table::
@@ -346,16 +347,16 @@ apart:
      - Share of full
      - SRAMs (mW)
    * - Full: one update every 10 cycles
-     - 148.1
+     - 138.9
      - 100%
      - 33.8
    * - Quarter: one update every 40 cycles
-     - 47.8
-     - 32.3%
+     - 43.7
+     - 31.4%
      - 2.9
    * - Idle: clock running, no packets
-     - 9.1
-     - 6.1%
+     - 7.3
+     - 5.3%
      - 0.002
 
 The activity comes from runs without cell delays, so glitch power is left
@@ -369,12 +370,12 @@ Not run or not checked
 - The tiles are black boxes in the top's DRC and LVS, which rely on the
   tile's own sign-off.
 - The sign-off DRC of both levels leaves out the kit's extra rules, as the
-  sign-off command allows for designs of this size. They were run once on
-  the release run's own GDS files, with 0 markers, at the top (run 024, tiles
-  and SRAMs as black boxes) and in the tile (run 025).
+  sign-off command allows for designs of this size. They were run on release
+  1.0's GDS files, with 0 markers, at the top (run 024, tiles and SRAMs as
+  black boxes) and in the tile (run 025), and were not run on release 1.1.
 - A stricter antenna deck, which counts only a diode on a gate's own net,
-  ran once on the release run's top GDS with tiles and SRAMs included: 0
-  markers (run 026).
+  ran on the top GDS of release 1.1 with tiles and SRAMs included: 0 markers
+  (run 033), as on release 1.0 (run 026).
 - Density and metal fill were not run.
 - The block was not placed in a chip grid: the supply hook-up above is not
   checked by any DRC, and no chip-level timing was run with these models.

@@ -452,77 +452,86 @@ before its first operation.
 Placed cells
 ~~~~~~~~~~~~
 
-The final layouts of the release run (run 022) place these cells, counted by
+The final layouts of release 1.1 (run 031) place these cells, counted by
 kind by ``flow/common/cell_kinds.py`` from each level's final DEF and its
-synthesis netlist. Logic is every cell that synthesis wrote (its tie cells
-included), at whatever size repair left it; the other kinds are the cells
-that the layout steps added. The kit's cells need no tap cells, and fill cells
-are not counted.
+synthesis netlist, beside the totals of release 1.0 (run 022). Logic is
+every cell that synthesis wrote, at whatever size repair left it. The other
+kinds are the cells that the layout steps added. The kit's cells need no tap
+cells, and fill cells are not counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 30 14 14 14 14 14
 
    * - Kind
      - ``rot_tile``
      - Four tiles
      - ``baffin_doa`` own
      - Design
+     - Design, 1.0
    * - Logic
-     - 16,736
-     - 66,944
-     - 11,481
+     - 16,232
+     - 64,928
+     - 11,409
+     - 76,337
      - 78,425
    * - Scan (chain output buffers)
-     - 4
-     - 16
      - 1
+     - 4
+     - 3
+     - 7
      - 17
    * - Clock tree
-     - 1,194
-     - 4,776
-     - 3,371
+     - 903
+     - 3,612
+     - 1,670
+     - 5,282
      - 8,147
    * - Hold
-     - 466
-     - 1,864
-     - 695
+     - 516
+     - 2,064
+     - 452
+     - 2,516
      - 2,559
-   * - Repair (setup, slew, capacitance, ports)
-     - 2,738
-     - 10,952
-     - 4,556
+   * - Repair (setup, slew, capacitance, fanout, ports)
+     - 2,062
+     - 8,248
+     - 4,054
+     - 12,302
      - 15,508
-   * - Tie (memory and test pins)
-     - 0
-     - 0
-     - 1,256
+   * - Tie (reset pins of registers without reset, SRAM pins)
+     - 452
+     - 1,808
+     - 1,403
+     - 3,211
      - 1,256
    * - Antenna
      - 0
      - 0
-     - 1,011
+     - 237
+     - 237
      - 1,011
    * - Tap
      - 0
      - 0
      - 0
      - 0
+     - 0
    * - Total
-     - 21,138
-     - 84,552
-     - 22,371
+     - 20,166
+     - 80,664
+     - 19,228
+     - 99,892
      - 106,923
 
-The plan's 76,000 cells were logic: synthesis wrote 79,097 (16,855 a tile
-and 11,677 at the top, the sign-off command's count), 4% more, most of it the
-factor elements that travel beside unit A. Of those, 78,425 are still placed
-under their own names; repair removed or replaced the rest. The top's clock tree is
-large because each of its groups hangs on a delay chain that matches the
-tiles' insertion (the Clocking section), and its tie cells hold the SRAMs'
-unused and BIST pins. Its hold cells fell from 2,442 to 695 between run 014
-and the release, once the scan chains were ordered within each clock gate's
-group and each memory led the registers that drive it (runs 016 and 020).
+Synthesis wrote 78,002 cells (16,488 a tile and 12,050 at the top, the
+sign-off command's count), 3% over the plan's 76,000. Of those, 76,337 are
+still placed under their own names. Against release 1.0 the layout adds
+about 4,900 cells fewer. The tie cells now take groups of up to 8 pins, where
+release 1.0 buffered one tie-high net a tile into a tree of 629 cells and
+gave each SRAM pin a tie of its own. The scan enable has a tree of groups of
+8 by place, the top's clock delays are shared by the groups behind one gate,
+and diodes stand only beside the tile nets long enough to need one.
 
 Tile port budgets
 -----------------
@@ -861,3 +870,158 @@ The delay chains behind the top's gates, which are a quarter of the top's
 cells, take only 0.03 mW in idle and 0.18 mW at full load. The 25% cut in
 idle power of release 1.1 therefore has to come from the trees ahead of the
 gates and from the receiver's port registers.
+
+Release 1.1 (run 033) splits as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 10 11 11 10
+
+   * - Level
+     - Kind
+     - Cells
+     - Full load (mW)
+     - Quarter load (mW)
+     - Idle (mW)
+   * - Top
+     - Clock trunk, taps and branch heads, ahead of the gates
+     - 54
+     - 0.835
+     - 0.835
+     - 0.835
+   * - Top
+     - Clock delay chains ahead of the gates
+     - 100
+     - 0.370
+     - 0.370
+     - 0.370
+   * - Top
+     - Leaf trees and group buffers ahead of the gates
+     - 77
+     - 0.723
+     - 0.723
+     - 0.723
+   * - Top
+     - Clock delay chains behind clock gates
+     - 299
+     - 0.030
+     - 0.009
+     - 0.003
+   * - Top
+     - Leaf trees and group buffers behind clock gates
+     - 1,141
+     - 1.268
+     - 0.363
+     - 0.063
+   * - Top
+     - Clock gates
+     - 136
+     - 0.255
+     - 0.219
+     - 0.207
+   * - Top
+     - Registers
+     - 4,810
+     - 3.788
+     - 1.333
+     - 0.514
+   * - Top
+     - Logic
+     - 6,464
+     - 0.638
+     - 0.166
+     - 0.008
+   * - Top
+     - Repair buffers
+     - 4,024
+     - 1.757
+     - 0.567
+     - 0.172
+   * - Top
+     - Hold buffers
+     - 453
+     - 0.119
+     - 0.030
+     - 0.000
+   * - Top
+     - Tie, antenna and fill cells
+     - 1,671
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Top
+     - Scan chain output buffers
+     - 3
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Four tiles
+     - Clock tree ahead of the gates
+     - 476
+     - 3.265
+     - 3.265
+     - 3.265
+   * - Four tiles
+     - Clock tree behind clock gates
+     - 3,136
+     - 21.428
+     - 7.309
+     - 0.001
+   * - Four tiles
+     - Clock gates
+     - 448
+     - 2.028
+     - 1.000
+     - 0.168
+   * - Four tiles
+     - Registers
+     - 17,120
+     - 78.093
+     - 21.460
+     - 0.973
+   * - Four tiles
+     - Logic
+     - 47,360
+     - 19.926
+     - 4.958
+     - 0.006
+   * - Four tiles
+     - Repair buffers
+     - 8,248
+     - 3.372
+     - 0.831
+     - 0.001
+   * - Four tiles
+     - Hold buffers
+     - 2,064
+     - 1.043
+     - 0.251
+     - 0.001
+   * - Four tiles
+     - Tie, antenna and fill cells
+     - 1,808
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Four tiles
+     - Scan chain output buffers
+     - 4
+     - 0.002
+     - 0.000
+     - 0.000
+   * - All
+     - Standard cells
+     -
+     - 138.939
+     - 43.690
+     - 7.311
+
+Full load fell from 148.1 to 138.9 mW, 6.2%: the tiles' trees behind their
+gates by 7.8 mW, with the tree builder aimed at the 0.2 ns clock limit, and
+the top's delay chains and repair buffers with the cells they lost. Idle fell
+from 9.07 to 7.31 mW, 19%, short of the 25% target. The receiver's port
+registers gave 0.68 mW, the top's clock ahead of its gates 0.35 mW. The tiles'
+trees ahead of their gates fell only from 3.45 to 3.27 mW: each reaches 24
+gates and 97 ungated control registers across the whole tile, its large
+buffers drive long wires near the clock limit, and making the others
+smaller moved the gates apart by more than the tile's hold allows (run 030).

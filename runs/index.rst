@@ -330,3 +330,43 @@ the adjusted capacity. Area is standard-cell area.
      -
      -
      - correlation
+   * - 030
+     - both
+     - trial layouts of 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - recovery trials
+   * - 031
+     - both
+     - release run of b97d4ac
+     - +0.769 / +0.160
+     - 0 / 0
+     - +0.009 / +0.084
+     -
+     -
+     - 438,588 / 450,973
+     - flat skew 0.741
+   * - 032
+     - both
+     - release run of 8bedc24
+     - +0.769 / +0.131
+     - 0 / 0
+     - +0.009 / +0.065
+     -
+     -
+     - 438,588 / 452,440
+     - antenna at an SRAM
+   * - 033
+     - both
+     - release 1.1, 25e04e1
+     - +0.769 / +0.179
+     - 0 / 0
+     - +0.009 / +0.053
+     -
+     - 0 / 0
+     - 438,588 / 452,604
+     - release 1.1
