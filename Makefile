@@ -87,9 +87,9 @@ endef
 
 $(TILE_BUILD)/2_floorplan.stamp: $(TILE_BUILD)/1_synth.v $(TILE_COMMON) FORCE
 	@$(STAMP) $@ $(call tile_settings,CORE_UTILIZATION DIE_WIDTH DIE_WIDTH_MIN DIE_WIDTH_MAX \
-	    PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL SCAN_FLOPS SCAN_CHAINS PNR_DONT_USE) \
-	    flow/rot_tile/2_floorplan.tcl flow/rot_tile/floorplan.py $(TILE_COMMON) $< \
-	    $(TILE_VALUE.SRAM_LEF) $(TILE_VALUE.TECH_LEF)
+	    PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL SCAN_FLOPS SCAN_CHAINS SPARE_SPEC PNR_DONT_USE) \
+	    flow/rot_tile/2_floorplan.tcl flow/rot_tile/floorplan.py flow/common/spares.py $(TILE_COMMON) $< \
+	    $(TILE_VALUE.SRAM_LEF) $(TILE_VALUE.TECH_LEF) $(TILE_VALUE.SPARE_SPEC)
 
 $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_floorplan.stamp | $(TILE_BUILD)/logs
 	@$(TILE_ENV) $(PYTHON) flow/rot_tile/floorplan.py $(TILE_BUILD)/1_synth.v \
@@ -99,10 +99,12 @@ $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_floorplan.stamp | $(TILE_BUILD)/l
 $(eval $(call layout_stage,3_scan_swap,2_floorplan,flow/common/scan.tcl flow/common/ties.tcl,SCAN_FLOPS))
 $(eval $(call layout_stage,4_power_grid,3_scan_swap,,RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET))
 $(eval $(call layout_stage,5_global_place,4_power_grid,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY))
-$(eval $(call layout_stage,6_scan_stitch,5_global_place,flow/common/scan.tcl,SCAN_CHAINS))
+$(eval $(call layout_stage,6_scan_stitch,5_global_place,flow/common/scan.tcl flow/common/spares.tcl \
+    $(TILE_VALUE.SPARE_SPEC),SCAN_CHAINS SPARE_SPEC))
 $(eval $(call layout_stage,7_detail_place,6_scan_stitch,flow/common/fanout_tree.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call layout_stage,8_cts,7_detail_place,flow/common/clock_ahead.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_SLEW_AIM CLOCK_AHEAD_SPREAD SETUP_MARGIN HOLD_MARGIN))
+    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_SLEW_AIM CLOCK_AHEAD_SPREAD CLOCK_AHEAD_LATER SETUP_MARGIN \
+    HOLD_MARGIN))
 $(eval $(call layout_stage,9_global_route,8_cts,flow/rot_tile/routing_layers.tcl,MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_OPTIONS))
 $(eval $(call layout_stage,10_detail_route,9_global_route,flow/rot_tile/routing_layers.tcl,MIN_ROUTING_LAYER \

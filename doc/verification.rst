@@ -145,11 +145,28 @@ Own checks
      - Share of flops behind a clock gate, at least 90%
    * - ``make power-ratios``
      - Standard-cell power of the workload, quarter and idle runs on the
-       final netlists; idle at most 15% and quarter at most 40% of full load
+       final netlists; idle at most 15% and quarter at most 40% of full load.
+       Parasitics are required as in flat timing
    * - ``make flat-timing``
      - Both levels' final netlists with each copy's parasitics, at slow and
        fast: setup, hold, insertion, flat skew and the skew between
-       neighbouring tiles
+       neighbouring tiles. Every driver with a load must have parasitics;
+       only the unused spare cells' outputs, which drive nothing, may lack
+       them, and only the unused spare flops may have no clock (both are
+       counted in the figures)
+   * - ``make flat-timing-cold``
+     - Flat timing at the fast corner once more with every standard cell's
+       early delay a further 3% faster, for the 15 C between the cells' and
+       the SRAMs' fast views; prints the worst hold into the memories. Run
+       once on a release layout, not part of ``make signoff``
+   * - ``make rot_tile-spares``, ``baffin_doa-spares``
+     - Each final layout's spare groups against ``flow/common/spares.spec``:
+       every group complete with the right cells, and the reach from the
+       units' cells to the nearest group within its limit
+       (``verify/spares/check_spares.py``). ``make spares-selftest`` shows
+       it failing on the tile with group 00 left out, and
+       ``tests/test_spares.py`` on a left-out group, a wrong cell and a
+       reach over the limit
    * - ``make rot_tile-gate``, ``rot_tile-check``, ``baffin_doa-check``
      - Constraints, placement and supplies on the placed tile; floorplan and
        scan targets of both levels

@@ -149,3 +149,56 @@ flat-timing: $(FLAT_BUILD)/slow/figures.txt $(FLAT_BUILD)/fast/figures.txt
 	    --skew-limit $(FLAT_SKEW_LIMIT) --tile-skew-limit $(FLAT_TILE_SKEW_LIMIT)
 
 checks-force:
+
+# Spare cells
+# Each final layout's groups are counted against their description, with the reach. The self-test leaves one group
+# out of a copy of the tile's layout, on which the check must fail.
+.PHONY: spares rot_tile-spares baffin_doa-spares spares-selftest
+SPARES_BUILD := $(CHECKS_BUILD)/spares
+SPARES_CHECK = $(PYTHON) verify/spares/check_spares.py --spec $(SPARE_SPEC) --lef $(CELL_LEF)
+SPARES_TILE_STAGE ?= 12_final
+SPARES_TILE_DEF = $(TILE_BUILD)/$(if $(filter 12_final,$(SPARES_TILE_STAGE)),6_final,$(SPARES_TILE_STAGE)).def
+
+spares: rot_tile-spares baffin_doa-spares spares-selftest
+
+rot_tile-spares: $(TILE_BUILD)/$(SPARES_TILE_STAGE).odb
+	@mkdir -p $(SPARES_BUILD)
+	$(SPARES_CHECK) --level rot_tile --def $(SPARES_TILE_DEF) --report $(SPARES_BUILD)/rot_tile.txt
+
+baffin_doa-spares: $(TOP_BUILD)/6_final.def
+	@mkdir -p $(SPARES_BUILD)
+	$(SPARES_CHECK) --level baffin_doa --def $< --report $(SPARES_BUILD)/baffin_doa.txt
+
+spares-selftest: $(TILE_BUILD)/$(SPARES_TILE_STAGE).odb
+	@mkdir -p $(SPARES_BUILD)
+	$(PYTHON) verify/spares/leave_out.py $(SPARES_TILE_DEF) 0 $(SPARES_BUILD)/group_left_out.def
+	! $(SPARES_CHECK) --level rot_tile --def $(SPARES_BUILD)/group_left_out.def \
+	    --report $(SPARES_BUILD)/group_left_out.txt
+	grep -q '^FAIL: group 00: missing' $(SPARES_BUILD)/group_left_out.txt
+	@echo "spares-selftest: the check fails on the tile with group 00 left out"
+
+# Hold into the memories with colder cells
+# The kit's fast views are at -40 C for the cells and -55 C for the SRAMs. It has no cell view at -55 C, so flat
+# timing is run once more at the fast corner with every standard cell's early delay a further FLAT_COLD_SPEEDUP, an
+# allowance we take for the 15 C, and the worst hold into the memories is printed.
+.PHONY: flat-timing-cold
+FLAT_COLD_BUILD := $(CHECKS_BUILD)/flat_cold
+FLAT_COLD_SPEEDUP := 0.97
+flat-timing-cold: checks-force
+	@$(call checks_require,$(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_SDC) $(call checks_libs,fast) \
+	    $(call checks_top_spef,fast) $(call checks_tile_spef,fast))
+	@rm -rf $(FLAT_COLD_BUILD)
+	@mkdir -p $(FLAT_COLD_BUILD)
+	@cp $(CHECKS_SDC) $(FLAT_COLD_BUILD)/cold.sdc
+	@echo 'set_timing_derate -early [expr {0.95 * $(FLAT_COLD_SPEEDUP)}] -cell_delay [get_lib_cells sg13g2_stdcell_fast_1p32V_m40C/*]' \
+	    >> $(FLAT_COLD_BUILD)/cold.sdc
+	@env FLAT_LIBS="$(call checks_libs,fast)" FLAT_NETLISTS="$(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST)" \
+	    FLAT_SDC=$(FLAT_COLD_BUILD)/cold.sdc FLAT_TOP_SPEF=$(call checks_top_spef,fast) \
+	    FLAT_TILE_SPEF=$(call checks_tile_spef,fast) FLAT_OUT=$(FLAT_COLD_BUILD) \
+	    $(call checks_session,verify/flat/flat_timing.tcl,$(FLAT_COLD_BUILD)/timing.log) \
+	    || { tail -20 $(FLAT_COLD_BUILD)/timing.log; exit 1; }
+	@! grep '^ERROR' $(FLAT_COLD_BUILD)/timing.log
+	@$(PYTHON) -c "import csv, sys; rows = list(csv.DictReader(open(sys.argv[1]), delimiter='\t')); \
+	    worst = min(rows, key=lambda row: float(row['hold_ns'])); \
+	    print(f\"cold cells: hold into {len(rows)} memory inputs, worst {float(worst['hold_ns']):.3f} ns\", \
+	    {key: value for key, value in worst.items() if key != 'hold_ns'})" $(FLAT_COLD_BUILD)/memory_feeds.tsv

@@ -1,10 +1,11 @@
 # Checks run on every landing
 
-.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-early-top ci-top-floorplan ci-antenna
+.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-early-top ci-top-floorplan ci-antenna \
+    ci-spares
 
 SIGNOFF_OUT := build/signoff
 
-ci: ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-top-floorplan ci-antenna
+ci: ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-top-floorplan ci-antenna ci-spares
 
 # reference model and the generated cases
 ci-model:
@@ -35,3 +36,7 @@ ci-top-floorplan: baffin_doa-check
 
 # the stricter antenna deck and its count fail on a gate with a long wire
 ci-antenna: antenna-strict-selftest
+
+# the tile's spare groups on its placed layout, and the check failing with one left out
+ci-spares:
+	$(MAKE) --no-print-directory rot_tile-spares spares-selftest SPARES_TILE_STAGE=7_detail_place

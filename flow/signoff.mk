@@ -8,7 +8,8 @@ SIGNOFF_STEPS := \
     rot_tile-final rot_tile-views rot_tile-pins rot_tile-signoff rot_tile-check \
     baffin_doa-final baffin_doa-pins baffin_doa-check baffin_doa-signoff \
     rot_tile-equivalence baffin_doa-equivalence four-state clock-gating \
-    rot_tile-scan-shift baffin_doa-scan-shift flat-timing power-ratios power-split handoff
+    rot_tile-scan-shift baffin_doa-scan-shift rot_tile-spares baffin_doa-spares spares-selftest \
+    flat-timing power-ratios power-split handoff
 
 signoff:
 	@failed=""; \

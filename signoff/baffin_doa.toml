@@ -77,14 +77,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Outline of release 1.1, from the synthesized cells and the tiles at 52%
-# (release 1.0 was 3916.08 x 1958.04 um); the locked die area bounds it
+# Outline of release 1.2, from the synthesized cells, the spare cells and the
+# tiles at 52% (release 1.1 without spares was 3900.96 x 1950.48 um); the
+# locked die area bounds it
 [[goal]]
 figure = "die_width_um"
-min = 3900.96
-max = 3900.96
+min = 3916.08
+max = 3916.08
 
 [[goal]]
 figure = "die_height_um"
-min = 1950.48
-max = 1950.48
+min = 1958.04
+max = 1958.04

@@ -133,9 +133,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Outline of release 1.1, from the tile's netlist at 58% (release 1.0, with
-# 720 more cells from synthesis, was 884.52 um high); the locked die area
-# bounds it
+# Outline of release 1.2, from the tile's netlist and its spare cells at 58%
+# (release 1.1 without spares was 876.96 um high); the locked die area bounds
+# it
 [[goal]]
 figure = "die_width_um"
 min = 790.08
@@ -143,8 +143,8 @@ max = 790.08
 
 [[goal]]
 figure = "die_height_um"
-min = 876.96
-max = 876.96
+min = 884.52
+max = 884.52
 
 # the tile alone at its own ports, from the tile's sections of the specification
 [[extra_bench]]

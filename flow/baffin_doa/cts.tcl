@@ -12,6 +12,10 @@ set dbu [$block getDefUnits]
 set tiles [tiles_by_index]
 set factors [factor_memories $tiles]
 set memories [instances_of $buffer_master]
+# The spare groups' gates are tied off until an ECO connects them, and stay out of the tree.
+set clock_gates [lmap inst [instances_of $clock_gate_cell] {
+  expr {[string match spare_* [$inst getName]] ? [continue] : $inst}
+}]
 set clock_cells {}
 
 proc centre {box} {
@@ -60,7 +64,7 @@ set feed_top [expr {[[[lindex $factors 0] getBBox] yMin] / double($dbu)}]
 # gate is moved to the middle of its own clock pins before the tree is built. Where those lie on both sides of the
 # memory row, the side with more of them counts. Placed between the two, another entry gate got a tree of six
 # levels through a channel, 0.45 ns after the target.
-foreach inst [instances_of $clock_gate_cell] {
+foreach inst $clock_gates {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} {
     continue
@@ -268,7 +272,7 @@ dict for {branch net} $branches {
     dict set groups $branch [$head getName]
   }
 }
-foreach inst [instances_of $clock_gate_cell] {
+foreach inst $clock_gates {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} {
     continue
@@ -290,7 +294,7 @@ dict for {branch net} $branches {
     lappend tree_nets $net
   }
 }
-foreach inst [instances_of $clock_gate_cell] {
+foreach inst $clock_gates {
   set net [[$inst findITerm GCLK] getNet]
   if {$net ne "NULL"} {
     lappend tree_nets [$net getName]
@@ -476,8 +480,16 @@ while {[llength $nodes]} {
     set times [lmap group $groups_below { group_time $group }]
     set latest [lindex $groups_below [lsearch -real $times [tcl::mathfunc::max {*}$times]]]
     set loads [loads_of $node]
-    lassign [pad_pins $loads [dict get $group_registers $latest] $target [centre [[lindex $loads 0] getBBox]] \
-      clock_delay_shared_$shared] added now
+    set location [centre [[lindex $loads 0] getBBox]]
+    # A chain for a branch goes ahead of the branch's last buffer, which keeps driving the tree behind it. Hung
+    # straight on the tree, a buffer in front of the logic branch's six root buffers took its groups 0.58 ns past
+    # the target.
+    set driver [lindex [lmap iterm [$node getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$driver ne "" && [regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} {
+      set loads [list [$driver findITerm A]]
+      set location [centre [$driver getBBox]]
+    }
+    lassign [pad_pins $loads [dict get $group_registers $latest] $target $location clock_delay_shared_$shared] added now
     if {[llength $groups_below] > 1} {
       set order [lsort -real -decreasing $times]
       puts [format "clock: %s, %d groups from %.3f to %.3f ns, the latest %s; %d cells, to %.3f ns" [$node getName] \

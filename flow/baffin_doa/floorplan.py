@@ -8,6 +8,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "common"))
+import spares  # noqa: E402
+
 ROW_HEIGHT = 3.78
 SITE_WIDTH = 0.48
 GRID = 0.005
@@ -227,6 +230,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell, memory and tile LEFs")
     parser.add_argument("--tcl", required=True, help="plan for the floorplan stage")
+    parser.add_argument("--spares", required=True, help="the spare groups' description")
     parser.add_argument("--json", required=True, help="the same plan, with the tile's pin places")
     args = parser.parse_args()
 
@@ -252,6 +256,11 @@ def main():
     for master, count in expected.items():
         if counts.get(master, 0) != count:
             sys.exit(f"floorplan: {counts.get(master, 0)} instances of {master}, {count} expected")
+
+    # spare cells, which the utilization counts too
+    spec = spares.read_spec(args.spares)
+    cell_area += spec.levels["baffin_doa"].groups * spec.group_area(
+        {master: size["width"] * size["height"] for master, size in lefs.items()})
 
     macro_area = 4 * tile["width"] * tile["height"] + 4 * factor["width"] * factor["height"] \
         + 2 * buffer["width"] * buffer["height"]

@@ -49,7 +49,8 @@ TOP_STAGE_ENV = STAGE_DIR=$(TOP_BUILD) \
     ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
     NETLIST=$(TOP_BUILD)/1_synth.v \
     PLAN_TCL=$(TOP_BUILD)/floorplan_plan.tcl \
-    TILE_REPORT=$(TOP_TILE_REPORT)
+    TILE_REPORT=$(TOP_TILE_REPORT) \
+    SPARE_SPEC=$(SPARE_SPEC)
 
 TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(TOP_BUILD)/flow.sdc
 
@@ -93,11 +94,11 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_BUILD)/tile_
 	    || { tail -20 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
 
 $(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/tile_views.stamp $(TOP_FLOW)/floorplan.py \
-    $(TOP_FLOW)/settings.tcl
+    $(TOP_FLOW)/settings.tcl $(SPARE_SPEC) flow/common/spares.py
 	@test -f $(TOP_TILE_LEF) || { echo "$(TOP_TILE_LEF) is missing: make rot_tile-views first"; exit 1; }
 	python3 $(TOP_FLOW)/floorplan.py --settings $(TOP_FLOW)/settings.tcl --netlist $< \
 	    --lef $(TOP_CELL_LEF) $(foreach lef,$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF),--lef $(lef)) \
-	    --tcl $@ --json $(TOP_BUILD)/floorplan_plan.json
+	    --spares $(SPARE_SPEC) --tcl $@ --json $(TOP_BUILD)/floorplan_plan.json
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan_plan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_swap.tcl \
     $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/query.tcl $(TOP_COMMON)
@@ -107,7 +108,7 @@ $(TOP_BUILD)/3_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global
 	$(call top_stage,3_global_place,global_place.tcl)
 
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_global_place.odb $(TOP_FLOW)/scan_stitch.tcl flow/common/scan_order.py \
-    $(TOP_COMMON)
+    flow/common/spares.tcl $(SPARE_SPEC) $(TOP_COMMON)
 	$(call top_stage,3_scan,scan_stitch.tcl)
 
 $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/detail_place.tcl flow/common/fanout_tree.tcl \

@@ -146,5 +146,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare cell groups, after the chains, which they do not join
+# They stay in the logic band. The collector's entries for the tiles' readout words also reach into the feed band
+# under the memories, and two groups placed there sat at the mouth of the channel that the clock trunk and the tiles'
+# nets share, which then ended 11 gcell edges over the reduced capacity.
+source $::env(PLAN_TCL)
+source flow/common/spares.tcl
+lassign $plan_core core_x0 - core_x1
+place_spare_groups $::env(SPARE_SPEC) baffin_doa [list $core_x0 {*}[lindex $plan_logic_band 0] $core_x1 [lindex $plan_logic_band 1]]
+
 global_connect
 save_stage 3_scan

@@ -13,6 +13,7 @@ from collections import Counter
 
 # Name patterns of cells added after synthesis, by kind, tried in order
 KINDS = [
+    ("spare", r"^spare_\d+_"),
     ("scan", r"^scan_"),
     ("clock tree", r"^(clkbuf|clkload|clock_|cts_)"),
     ("hold", r"^hold\d"),
@@ -82,7 +83,8 @@ def main() -> int:
     others = sorted({name for name, master in cells if classify(name, master, logic, set(arguments.macro)) == "other"})
     placed = sum(count for kind, count in counts.items() if kind not in ("fill", "macro"))
     print(f"{arguments.name or arguments.def_file}: {placed} placed cells")
-    for kind in ["logic", "scan", "clock tree", "hold", "repair", "tie", "antenna", "tap", "other", "macro", "fill"]:
+    print(f"{arguments.name or arguments.def_file}: {placed - counts.get('spare', 0)} placed cells other than spares")
+    for kind in ["logic", "spare", "scan", "clock tree", "hold", "repair", "tie", "antenna", "tap", "other", "macro", "fill"]:
         print(f"  {kind:11s} {counts.get(kind, 0):7d}")
     if others:
         print(f"  other cells, first of {len(others)}: {' '.join(others[:8])}")

@@ -41,7 +41,9 @@ proc clock_ahead {port} {
 # tiles' idle power. Each is made as small as it can be while every gate and
 # ungated register still moves by the same time within the spread allowed,
 # so that the tree stays balanced, and its edge stays within the slew aim.
-proc downsize_clock_ahead {port slew_aim spread} {
+# Where later is given, no gate or register may end more than that later
+# than before, since a later block clocks every neighbour later too.
+proc downsize_clock_ahead {port slew_aim spread {later ""}} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   lassign [clock_ahead $port] buffers ends
   estimate_parasitics -placement
@@ -59,7 +61,8 @@ proc downsize_clock_ahead {port slew_aim spread} {
       estimate_parasitics -placement
       set shifts [lmap pin $ends time $before { expr {[slow_arrival $pin] - $time} }]
       set wide [expr {[tcl::mathfunc::max {*}$shifts] - [tcl::mathfunc::min {*}$shifts]}]
-      if {$wide > $spread || [get_property [get_pins $name/X] slew_max] > $slew_aim} {
+      if {$wide > $spread || [get_property [get_pins $name/X] slew_max] > $slew_aim
+          || ($later ne "" && [tcl::mathfunc::max {*}$shifts] > $later)} {
         replace_cell [get_cells $name] [lindex $sizes $index]
         break
       }

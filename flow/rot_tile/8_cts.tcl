@@ -13,7 +13,7 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 set_propagated_clock [all_clocks]
 source flow/common/clock_ahead.tcl
-downsize_clock_ahead clk $::env(CLOCK_SLEW_AIM) $::env(CLOCK_AHEAD_SPREAD)
+downsize_clock_ahead clk $::env(CLOCK_SLEW_AIM) $::env(CLOCK_AHEAD_SPREAD) $::env(CLOCK_AHEAD_LATER)
 
 # port budgets from the built tree
 set ::clock_tree_built 1

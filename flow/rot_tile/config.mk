@@ -32,6 +32,10 @@ SCAN_FLOPS := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 \
     sg13g2_dfrbp_2:sg13g2_sdfrbp_2 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
 SCAN_CHAINS := 4
 
+# spare cells: the groups' mix and count, which the floorplan counts into the
+# utilization and the scan stage places
+SPARE_SPEC := flow/common/spares.spec
+
 # power grid
 RAIL_WIDTH := 0.44
 STRAP_WIDTH := 2.2
@@ -54,11 +58,18 @@ CTS_MAX_SKEW := 0.15
 # move together within this spread (ns). At 0.25 the tile missed hold by 0.03 ns.
 CLOCK_SLEW_AIM := 0.2
 CLOCK_AHEAD_SPREAD := 0.1
+# No gate or register ends more than this much later. The tile's clock latency
+# sets the top's tree target: in release 1.2's first layouts the smaller
+# buffers made the tile 0.25 ns later than in 1.1, the top's registers with it,
+# and the reset's recovery bound at the top lost as much.
+CLOCK_AHEAD_LATER := 0.15
 
 # repair
-# The setup margin keeps release 1.0's slack, which sign-off reads about
-# 0.3 ns above the flow's own figure.
-SETUP_MARGIN := 0.5
+# Sign-off reads setup slack about 0.1 to 0.3 ns above the flow's own figure.
+# At 0.5 the reset's paths into the unit clock gates, behind the hold delay on
+# rst_n, kept 0.74 ns at sign-off in release 1.2's first layouts, below 1.1's
+# 0.77; at 0.65 the tile keeps 0.86 ns for some 130 more repair cells.
+SETUP_MARGIN := 0.65
 HOLD_MARGIN := 0.02
 HOLD_REPAIR_OPTIONS :=
 
@@ -82,8 +93,8 @@ ABSTRACT_LANE_MARGIN := 0.34
 # what the stage scripts see
 TILE_SETTINGS := TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM_LEF RC_FILE RCX_RULES \
     CORE_UTILIZATION DIE_WIDTH DIE_WIDTH_MIN DIE_WIDTH_MAX PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL \
-    SCAN_FLOPS SCAN_CHAINS RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET \
+    SCAN_FLOPS SCAN_CHAINS SPARE_SPEC RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE \
-    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_SLEW_AIM CLOCK_AHEAD_SPREAD SETUP_MARGIN HOLD_MARGIN \
-    HOLD_REPAIR_OPTIONS MIN_CLOCK_LAYER LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
+    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_SLEW_AIM CLOCK_AHEAD_SPREAD CLOCK_AHEAD_LATER SETUP_MARGIN \
+    HOLD_MARGIN HOLD_REPAIR_OPTIONS MIN_CLOCK_LAYER LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
     FILL_CELLS TYP_LIB CELL_GDS SRAM_GDS LAYER_MAP

@@ -13,6 +13,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "common"))
+import spares  # noqa: E402
+
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 PIN_MARGIN = 5.0
@@ -119,11 +122,16 @@ def main() -> int:
     )
     flops = sum(count for master, count in cells.items() if master in scan_flops)
 
+    # spare cells, which the utilization counts too
+    spec = spares.read_spec(environment["SPARE_SPEC"])
+    spare_area = spec.levels["rot_tile"].groups * spec.group_area(areas)
+    placed_area = scan_area + spare_area
+
     # rows, also enough for the side pins at two tracks apiece
     ports = netlist_ports(netlist)
     crossing_bits = [port[len("eastward_in_"):] for port in ports if port.startswith("eastward_in_")]
     side_pitch, side_offset = lef_layer(environment["TECH_LEF"], horizontal)
-    rows_for_area = math.ceil(scan_area / utilization / (die_width * ROW_HEIGHT))
+    rows_for_area = math.ceil(placed_area / utilization / (die_width * ROW_HEIGHT))
     rows_for_pins = math.ceil((4 * len(crossing_bits) * side_pitch + 2 * PIN_MARGIN) / ROW_HEIGHT)
     rows = max(rows_for_area, rows_for_pins)
     die_height = round(rows * ROW_HEIGHT, 3)
@@ -185,6 +193,7 @@ def main() -> int:
     record = {
         "netlist_area_um2": round(area, 3),
         "scan_area_um2": round(scan_area, 3),
+        "spare_area_um2": round(spare_area, 3),
         "cells": sum(cells.values()),
         "flops": flops,
         "die_width_um": die_width,
@@ -192,7 +201,7 @@ def main() -> int:
         "rows": rows,
         "rows_for_area": rows_for_area,
         "rows_for_pins": rows_for_pins,
-        "utilization_pct": round(100 * scan_area / (die_width * die_height), 2),
+        "utilization_pct": round(100 * placed_area / (die_width * die_height), 2),
         "macro_shift_um": round(shift, 3),
         "pins": pins,
     }
@@ -209,7 +218,7 @@ def main() -> int:
     Path(tcl_path).write_text("\n".join(lines) + "\n")
 
     print(
-        f"floorplan.py: {record['cells']} cells, {flops} flops, scan area {scan_area:.0f} um2, "
+        f"floorplan.py: {record['cells']} cells, {flops} flops, scan area {scan_area:.0f} um2, spares {spare_area:.0f} um2, "
         f"die {die_width} x {die_height} um, utilization {record['utilization_pct']}%"
         + ("" if rows == rows_for_area else f" (height set by the side pins, {rows_for_area} rows by area)")
     )

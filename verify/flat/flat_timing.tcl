@@ -31,14 +31,8 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
 
-# A driver without parasitics means a SPEF of another layout or a lost one, which must not pass unseen.
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-if {![string match "*Found 0 unannotated drivers*" $annotation]
-    || ![string match "*Found 0 partially unannotated drivers*" $annotation]} {
-  puts "ERROR: some drivers have no parasitics"
-  exit 1
-}
+source [file join [file dirname [info script]] .. annotation.tcl]
+check_parasitic_annotation
 
 set out $::env(FLAT_OUT)
 set figures [open $out/figures.txt w]
@@ -58,7 +52,19 @@ report_clock_skew -digits 3 > $out/clock_skew.rpt
 # Clock arrival at every flop and at every memory's clock pin, derates included
 set memories [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
 figure memories [llength $memories]
-set sinks [all_registers -edge_triggered -clock_pins]
+# An unused spare group's flops sit behind its gate, whose clock is tied off until an ECO connects it, so no clock
+# reaches them. They are counted apart, and any other register without a clock still fails.
+set sinks {}
+set spare_flops 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set late [get_property $pin arrival_max_rise]
+  if {[regexp {(^|/)spare_\d+_flop_[a-z]+/CLK$} [get_full_name $pin]] && ($late eq "" || $late < -1e10)} {
+    incr spare_flops
+  } else {
+    lappend sinks $pin
+  }
+}
+figure unclocked_spare_flops $spare_flops
 foreach memory $memories {
   lappend sinks [get_pins [get_full_name $memory]/A_CLK]
 }

@@ -26,14 +26,8 @@ foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(POWER_TILE_SPEF)
 }
 
-# A driver without parasitics means a SPEF of another layout or a lost one, which must not pass unseen.
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-if {![string match "*Found 0 unannotated drivers*" $annotation]
-    || ![string match "*Found 0 partially unannotated drivers*" $annotation]} {
-  puts "ERROR: some drivers have no parasitics"
-  exit 1
-}
+source [file join [file dirname [info script]] .. annotation.tcl]
+check_parasitic_annotation
 
 # Activity
 read_saif -scope $::env(POWER_SAIF_SCOPE) $::env(POWER_SAIF)
