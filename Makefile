@@ -190,6 +190,9 @@ include flow/handoff.mk
 # Whole sign-off
 include flow/signoff.mk
 
+# Metal-only changes on the spare cells
+include flow/eco.mk
+
 # CI gate on the tile's global placement: constraints, placement, supplies
 .PHONY: rot_tile-gate
 rot_tile-gate: $(TILE_BUILD)/7_detail_place.odb

@@ -3,10 +3,17 @@ include = "signoff/baffin_doa.limits.toml"
 design = "design.json"
 patience = 3
 
+# The folders of the top's layout, of the tile's layout and views, and of the tile's sign-off run, which a
+# metal-only change of either level replaces with its own (flow/eco.mk)
+[vars]
+layout = "build/baffin_doa"
+tile_layout = "build/rot_tile"
+tile_signoff = "build/rot_tile/signoff"
+
 [files]
 synth = "build/baffin_doa/1_synth.v"
-def = "build/baffin_doa/6_final.def"
-gds = "build/baffin_doa/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The layout is made with the kit's own technology and cell LEF, whose via rules (viaTop1Array, viaTop2Array)
 # the flow platform's copy names differently.
@@ -47,11 +54,11 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 # The tile's views as its view build wrote them; its abstract leaves a lane from the edge to each signal pin.
 [[macro]]
 name = "rot_tile"
-lef = "build/rot_tile/views/rot_tile.lef"
-gds = "build/rot_tile/6_final.gds"
-lib = { slow = "build/rot_tile/views/rot_tile_slow.lib", typical = "build/rot_tile/views/rot_tile_typical.lib", fast = "build/rot_tile/views/rot_tile_fast.lib" }
+lef = "$tile_layout/views/rot_tile.lef"
+gds = "$tile_layout/6_final.gds"
+lib = { slow = "$tile_layout/views/rot_tile_slow.lib", typical = "$tile_layout/views/rot_tile_typical.lib", fast = "$tile_layout/views/rot_tile_fast.lib" }
 # the tile's own sign-off run on this GDS, from make rot_tile-signoff
-report = "build/rot_tile/signoff/report.json"
+report = "$tile_signoff/report.json"
 
 # The top has over 10,000 cells and a die of 7.7 mm2, on which the extra rules take over an hour on one core.
 # They are left out as at a release, and the main rules run in full.

@@ -8,10 +8,14 @@ design = "designs/rot_tile.json"
 # run and in runs 017 and 019.
 patience = 3
 
+# The layout's folder, which a metal-only change replaces with its own (flow/eco.mk)
+[vars]
+layout = "build/rot_tile"
+
 [files]
 synth = "build/rot_tile/1_synth.v"
-def = "build/rot_tile/6_final.def"
-gds = "build/rot_tile/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The top's memories, which the top's bench needs to run the tile
 [[macro]]

@@ -1,0 +1,13 @@
+# Trial change of the top's 1.2 layout (eco/trial_top.eco), against the release layout
+include = "signoff/baffin_doa.toml"
+
+# make eco-signoff sets layout to the change's folder (build/eco/trial_top) and release to the copy of the
+# release layout that the change was made on (build/eco/trial_top/release). Run alone, without -D layout=...,
+# the configuration compares the release layout in build/baffin_doa with itself.
+[vars]
+release = "build/baffin_doa"
+
+# The start is the release's DEF, because the sign-off command cannot read the layout tool's database.
+[frozen]
+start = "$release/6_final.def"
+keep = ["base_layers", "placement", "pins", "outline"]
