@@ -95,6 +95,32 @@ repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.1
 
+# Reset synchronizer's removal
+# In scan shift rst_n is an ordinary input at the synchronizer, and its removal check at the fast corner rests on
+# the few tens of picoseconds from the port to the reset pins: 11 ps in the first layouts of release 1.2. A delay cell
+# straight from the port net, beside the synchronizer and the port, drives its two reset pins, so that no repair
+# buffer sets that delay. It adds about 0.05 ns there and about 0.1 ns to the functional recovery bound, which has
+# some 0.35 ns.
+set port_net [[$block findBTerm $reset_port] getNet]
+set sync_pins [lmap inst [dict get $reset flops] { $inst findITerm RESET_B }]
+set delayed [odb::dbNet_create $block reset_synchronizer_delay]
+foreach iterm $sync_pins {
+  $iterm disconnect
+  $iterm connect $delayed
+}
+set delay [odb::dbInst_create $block [[ord::get_db] findMaster $reset_delay_cell] reset_synchronizer_delay]
+set kept [$port_net isDoNotTouch]
+$port_net setDoNotTouch 0
+[$delay findITerm A] connect $port_net
+$port_net setDoNotTouch $kept
+[$delay findITerm X] connect $delayed
+lassign [[lindex $sync_pins 0] getAvgXY] - x y
+$delay setLocation $x $y
+$delay setPlacementStatus PLACED
+set_dont_touch [get_cells reset_synchronizer_delay]
+set_dont_touch [get_nets reset_synchronizer_delay]
+puts "reset: $reset_delay_cell from $reset_port to [llength $sync_pins] synchronizer reset pins"
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -97,7 +97,7 @@ proc reset_cells {} {
         }
         if {[[$inst getMaster] isSequential]} {
           lappend flops $inst
-        } elseif {[regexp {_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {_(buf|inv|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]

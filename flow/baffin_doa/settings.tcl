@@ -61,6 +61,7 @@ set group_share 0.97
 set clock_slew_aim 0.2
 set clock_ahead_spread 0.1
 set reset_port rst_n
+set reset_delay_cell sg13g2_dlygate4sd1_1
 # At 0.42 ns the synchronizer was the earliest of all flops and memories, 0.741 ns before the latest in flat timing
 # against the 0.7 ns skew limit (run 031); removal in scan shift at the fast corner had 0.10 ns to give.
 set reset_lead 0.30
@@ -77,7 +78,12 @@ set cap_margin 15
 # The same 1.12 reaches the transition of a long net: one at 0.97 ns in the flow read 1.03 ns against the 1.0 ns
 # limit at sign-off.
 set slew_margin 15
-set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dll* sg13g2_dlh* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_antennanp}
+# Repair buffers and inverters are no smaller than size 2. The repair after the detailed route times the wires as
+# extracted, without sign-off's 1.12 on the slow corner's capacitance, and the collector's worst path, a chain of
+# size 1 repair buffers and inverters on long nets, read +0.47 ns there and +0.07 ns with the 1.12 (release 1.2's
+# first layouts).
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dll* sg13g2_dlh* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_antennanp
+  sg13g2_buf_1 sg13g2_inv_1}
 
 # Routing
 set route_layers Metal1-Metal5
