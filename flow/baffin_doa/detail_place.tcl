@@ -103,7 +103,7 @@ repair_timing -setup -setup_margin 0.1
 # some 0.35 ns.
 set port_net [[$block findBTerm $reset_port] getNet]
 set sync_pins [lmap inst [dict get $reset flops] { $inst findITerm RESET_B }]
-set delayed [odb::dbNet_create $block reset_synchronizer_delay]
+set delayed [odb::dbNet_create $block reset_synchronizer_delayed]
 foreach iterm $sync_pins {
   $iterm disconnect
   $iterm connect $delayed
@@ -118,7 +118,7 @@ lassign [[lindex $sync_pins 0] getAvgXY] - x y
 $delay setLocation $x $y
 $delay setPlacementStatus PLACED
 set_dont_touch [get_cells reset_synchronizer_delay]
-set_dont_touch [get_nets reset_synchronizer_delay]
+set_dont_touch [get_nets reset_synchronizer_delayed]
 puts "reset: $reset_delay_cell from $reset_port to [llength $sync_pins] synchronizer reset pins"
 
 # Legalize

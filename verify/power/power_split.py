@@ -39,6 +39,7 @@ TOP_ROWS = [
     ("hold", "Hold buffers"),
     ("tie and antenna", "Tie, antenna and fill cells"),
     ("scan", "Scan chain output buffers"),
+    ("spares", "Spare cell groups"),
 ]
 TILE_ROWS = [
     ("tree ahead", "Clock tree ahead of the gates"),
@@ -50,6 +51,7 @@ TILE_ROWS = [
     ("hold", "Hold buffers"),
     ("tie and antenna", "Tie, antenna and fill cells"),
     ("scan", "Scan chain output buffers"),
+    ("spares", "Spare cell groups"),
 ]
 
 
@@ -148,6 +150,8 @@ def standard_cell_total(folder):
 
 
 def kind_of(name, master, role, logic):
+    if re.match(r"^spare_\d+_", name):
+        return "spares"
     if role in ("ahead", "behind"):
         if name.startswith("clock_"):
             if re.match(r"^clock_(trunk|branch)_", name):
