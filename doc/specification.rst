@@ -452,12 +452,12 @@ before its first operation.
 Placed cells
 ~~~~~~~~~~~~
 
-The final layouts of release 1.1 (run 031) place these cells, counted by
-kind by ``flow/common/cell_kinds.py`` from each level's final DEF and its
-synthesis netlist, beside the totals of release 1.0 (run 022). Logic is
-every cell that synthesis wrote, at whatever size repair left it. The other
-kinds are the cells that the layout steps added. The kit's cells need no tap
-cells, and fill cells are not counted.
+The final layouts of release 1.2 place these cells, counted by kind by
+``flow/common/cell_kinds.py`` from each level's final DEF and its synthesis
+netlist, beside the design's totals in release 1.1 (run 033). Logic is every
+cell that synthesis wrote, at whatever size repair left it. The other kinds
+are the cells that the layout steps added. The kit's cells need no tap cells,
+and fill cells are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -468,49 +468,55 @@ cells, and fill cells are not counted.
      - Four tiles
      - ``baffin_doa`` own
      - Design
-     - Design, 1.0
+     - Design, 1.1
    * - Logic
-     - 16,232
-     - 64,928
-     - 11,409
+     - 16,224
+     - 64,896
+     - 11,372
+     - 76,268
      - 76,337
-     - 78,425
+   * - Spare cell groups
+     - 266
+     - 1,064
+     - 285
+     - 1,349
+     - 0
    * - Scan (chain output buffers)
      - 1
      - 4
-     - 3
+     - 4
+     - 8
      - 7
-     - 17
    * - Clock tree
-     - 903
-     - 3,612
-     - 1,670
+     - 878
+     - 3,512
+     - 1,606
+     - 5,118
      - 5,282
-     - 8,147
-   * - Hold
-     - 516
-     - 2,064
-     - 452
+   * - Hold (and the reset synchronizer's delay at the top)
+     - 483
+     - 1,932
+     - 318
+     - 2,250
      - 2,516
-     - 2,559
    * - Repair (setup, slew, capacitance, fanout, ports)
-     - 2,062
-     - 8,248
-     - 4,054
+     - 2,163
+     - 8,652
+     - 4,021
+     - 12,673
      - 12,302
-     - 15,508
    * - Tie (reset pins of registers without reset, SRAM pins)
      - 452
      - 1,808
      - 1,403
      - 3,211
-     - 1,256
+     - 3,211
    * - Antenna
      - 0
      - 0
+     - 310
+     - 310
      - 237
-     - 237
-     - 1,011
    * - Tap
      - 0
      - 0
@@ -518,15 +524,24 @@ cells, and fill cells are not counted.
      - 0
      - 0
    * - Total
-     - 20,166
-     - 80,664
-     - 19,228
+     - 20,467
+     - 81,868
+     - 19,319
+     - 101,187
      - 99,892
-     - 106,923
+   * - Total other than spares
+     - 20,201
+     - 80,804
+     - 19,034
+     - 99,838
+     - 99,892
 
-Synthesis wrote 78,002 cells (16,488 a tile and 12,050 at the top, the
-sign-off command's count), 3% over the plan's 76,000. Of those, 76,337 are
-still placed under their own names. Against release 1.0 the layout adds
+Synthesis wrote 77,949 cells (16,488 a tile and 11,997 at the top, the
+sign-off command's count; the top's synthesis follows the tile's timing
+views), 3% over the plan's 76,000. Of those, 76,268 are still placed under
+their own names. Without the spares, release 1.2 places 58 cells fewer than
+release 1.1 (99,896): the tile 35 more (setup repair at 0.65 ns, run 035) and the top
+198 fewer (no size-1 repair buffers). Against release 1.0 the layout adds
 about 4,900 cells fewer. The tie cells now take groups of up to 8 pins, where
 release 1.0 buffered one tie-high net a tile into a tree of 629 cells and
 gave each SRAM pin a tie of its own. The scan enable has a tree of groups of
@@ -561,6 +576,51 @@ registers and are budgeted like crossings.
 The synchronized ``rst_n`` runs along all four tiles, so it gets 3.4 ns
 outside. ``tile_index`` is tied at the top and gets 0.5 ns. In scan shift every
 port gets a quarter of the 40 ns period.
+
+Corners
+-------
+
+Each mode is signed off at three corners of the kit's views, the slow and
+fast ones with the extraction's maximum and minimum RC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Wires
+   * - Slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - Maximum RC
+   * - Typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - Nominal
+   * - Fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - Minimum RC
+
+The kit characterises its fast standard cells at -40 C and its fast SRAMs at
+-55 C, and ships neither at the other's temperature, so the fast corner pairs
+the two. At 1.32 V the cells are faster the colder they are, which is why the
+fast views are the cold ones. This matters for hold at the memories' pins:
+
+- Into a memory (address, data, enables), the launch registers, the logic and
+  the memory's clock tree are timed at -40 C, and the memory's hold
+  requirement at -55 C. In a chip at -55 C the standard cells would be a
+  little faster than the views say, so data would reach the memory pins a
+  little earlier, and the hold slack there is slightly optimistic. The kit
+  has no view to measure this, so we time the fast corner once more with
+  every standard cell's early delay a further 3% faster (``make
+  flat-timing-cold``): the worst hold into the memories then falls from
+  COLD_BEFORE to COLD_AFTER ns (run COLD_RUN), and stays positive.
+- Out of a memory (read data into the capture registers), the clock-to-output
+  time comes from the -55 C view. It is no longer than at -40 C, so the hold
+  check at the capture registers errs on the safe side.
 
 Transition limits
 -----------------
@@ -611,9 +671,10 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle with a margin of 15.12 um (four rows) round the
-core. The core is sized so that the top's synthesized cells and the outlines
-of the four tiles and six memories fill 52% of it. Each tile's outline is
-58% full with its synthesized scan netlist and is 790.08 um wide, 5.6 um wider
+core. The core is sized so that the top's synthesized cells, its spare cells
+and the outlines of the four tiles and six memories fill 52% of it. Each
+tile's outline is 58% full with its synthesized scan netlist and its spare
+cells, and is 790.08 um wide, 5.6 um wider
 than the 512x64 memory, so that every factor pin sits exactly under its memory
 pin with the memory centred above the tile. The tile's height follows from its
 area.
@@ -1025,3 +1086,190 @@ trees ahead of their gates fell only from 3.45 to 3.27 mW: each reaches 24
 gates and 97 ungated control registers across the whole tile, its large
 buffers drive long wires near the clock limit, and making the others
 smaller moved the gates apart by more than the tile's hold allows (run 030).
+
+Spare cells
+-----------
+
+Once the base layers of a level are on a chip's masks, a late change to its
+function has to be made in the metal and via layers alone, from cells that are
+already placed. Both levels therefore carry groups of unused cells for such
+a change, placed by the layout flow beside the logic that a change is likely
+to touch.
+
+What a change will touch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top, a late change is most likely in the control logic that follows
+the interface rules: the receiver's packet decode, drop rules and dropped
+packet counter (``u_receiver``), the configuration registers and the
+scheduler (``u_scheduler``), the collector and its source count
+(``u_collector``) and the result port (``u_result_port``). In each tile it is
+the element sequencer (``u_sequencer``) and the write-back control
+(``u_write_back``). The CORDIC datapath, the gain compensation and the delay
+lines are regular and verified against the bit-exact model, so we do not
+expect to change them in metal, and they get no groups of their own.
+
+Such fixes are small: a changed decode term, an extra qualifying gate on an
+enable, a counter bit, a register to delay a flag by a cycle, or a buffer to
+split a net that an added load makes too slow. One group covers one such
+fix of a few gates and up to two registers.
+
+A group
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Cells
+     - Kit cell
+     - Use
+   * - 2 inverters
+     - ``sg13g2_inv_2``
+     - Inversion, or a small buffer
+   * - 2 NAND2, 2 NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - Any two-input function, with the inverters
+   * - 1 AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - A qualified set or clear term
+   * - 1 mux
+     - ``sg13g2_mux2_1``
+     - A select, or a hold loop for a register
+   * - 1 XOR
+     - ``sg13g2_xor2_1``
+     - A compare or a counter bit
+   * - 2 buffers
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - A split of a heavy net, or a long wire
+   * - 2 flip-flops
+     - ``sg13g2_sdfrbpq_1``
+     - Registers, with reset and scan pins
+   * - 1 clock gate
+     - ``sg13g2_slgcp_1``
+     - Clocks the two flip-flops
+   * - 4 tie-low, 1 tie-high
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - Hold every input of the group
+
+A group has 19 cells and 312.1 um2 of cell area. The flip-flops and the
+clock gate are the scan-ready versions used everywhere else in the design,
+so a used spare behaves like any other register of its level.
+
+Count and place
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 18 20 20
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Units' cells
+     - Reach (um)
+   * - ``rot_tile``
+     - 14
+     - 266
+     - 4,369
+     - 497
+     - at most 140 (122)
+   * - ``baffin_doa``
+     - 15
+     - 285
+     - 4,681
+     - 3,621
+     - at most 560 (539)
+
+The flow finds the units' cells by their instance names after global
+placement, splits them into as many clusters as the level has groups
+(k-means, started from the cell nearest their mean), and places each group in
+the least crowded 20 um square within 60 um of its cluster's centre, for the
+legalizer to settle. At the top the groups stay in the logic band: two that
+followed the collector into the feed band sat at the mouth of the channel
+that the clock trunk shares with the tiles' nets, and crowded it (run 035).
+The reach is the largest distance (Manhattan, between cell centres) from a
+cell of those units to the centre of the nearest complete group; the table
+gives the limit and, in brackets, the release layout's figure. In a tile the
+control logic spans the upper half of the tile, and 14 groups bring every
+cell within about 120 um of a group. At the top the units span the logic
+band, about 3,900 by 650 um, where the groups stand about 250 um apart; the
+farthest cells are the collector's entry registers in the feed band under the
+factor memories, which a group in the logic band reaches across the memory
+row at up to 540 um. A route of that length through the group's
+``sg13g2_buf_8`` costs a few tenths of a nanosecond at the slow corner, which
+a fix in those registers' readout path has to allow for.
+
+``flow/common/spares.spec`` holds the mix, the counts, the units and the reach
+limits above, and both the flow and the spare-cell check read it.
+``verify/spares/check_spares.py`` counts each final layout's groups and their
+cells against it, computes the reach, and fails if a group is incomplete or
+missing or the reach is over its limit.
+
+Ties and clocks
+~~~~~~~~~~~~~~~
+
+Every input of a spare cell is tied. The group's four tie-low cells hold at
+most 8 pins each, the kit's fanout limit, and its tie-high cell holds the
+flip-flops' resets. The flip-flops are clocked by the group's own clock gate,
+whose clock, enable and test enable are tied low. A spare flip-flop on a
+running clock would cost clock power in every cycle, so until a group is
+used nothing in it switches, and the clock tree does not reach it.
+
+An ECO that uses a flip-flop connects the group gate's clock pin to the
+nearest leaf net of the running clock, its enable to the group's tie-high net
+(or to an enable of the new logic), and the flip-flop's D and, where the
+function needs one, its reset to the level's reset net. The leaf net takes one
+clock pin more (about 5 fF), which moves the arrival at its registers by a
+few picoseconds.
+
+The spare cells and their nets carry dont_touch from the moment they are
+placed, which keeps them from repair, buffer removal, resizing and hold
+buffering. Filler goes only into the sites left free around them.
+
+Scan
+~~~~
+
+The spare flip-flops are on no scan chain, and their scan enable and scan
+input are tied low. An unused spare flip-flop gets no clock in any mode. A
+used one is clocked through its group's gate in shift as in capture, so it
+loads its functional D on every shift cycle and is neither loaded nor
+observed by the chains; automatic test pattern generation treats it as a
+non-scan register. Where a change needs its register tested, the ECO can
+also splice it into the nearest chain (its SCE on ``scan_en``, its SCD on the
+chain's previous flip-flop, and the next flip-flop's SCD on its Q), which
+changes the chain's length and order, so the test patterns must be generated
+again.
+
+Cost
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``rot_tile``
+     - ``baffin_doa`` own
+     - Design
+   * - Cells
+     - 266
+     - 285
+     - 1,349
+   * - Area (um2)
+     - 4,369
+     - 4,681
+     - 22,159
+   * - Share of the level's placed standard-cell area
+     - 0.99%
+     - 1.02%
+     -
+   * - Leakage at the typical corner (uW)
+     - 0.058
+     - 0.062
+     - 0.294
+   * - Clock power, full, quarter and idle load (mW)
+     - 0
+     - 0
+     - 0
