@@ -617,7 +617,7 @@ fast views are the cold ones. This matters for hold at the memories' pins:
   has no view to measure this, so we time the fast corner once more with
   every standard cell's early delay a further 3% faster (``make
   flat-timing-cold``): the worst hold into the memories then falls from
-  COLD_BEFORE to COLD_AFTER ns (run COLD_RUN), and stays positive.
+  0.064 to 0.026 ns (run 037), and stays positive.
 - Out of a memory (read data into the capture registers), the clock-to-output
   time comes from the -55 C view. It is no longer than at -40 C, so the hold
   check at the capture registers errs on the safe side.
