@@ -176,7 +176,12 @@ def trace_chains(design: Def, count: int) -> list[str]:
                 break
         print(f"chain {chain}: {length} flops")
 
+    # The unused spare groups' flops are on no chain by design (specification, Spare cells).
     flops = [name for name, master in design.components.items() if is_flop(master)]
+    spares = [name for name in flops if re.match(r"spare_\d+_flop_[a-z]+$", name)]
+    flops = [name for name in flops if name not in spares]
+    if spares:
+        print(f"{len(spares)} spare flops, on no chain by design")
     plain = [name for name in flops if not design.components[name].startswith("sg13g2_sdf")]
     missing = [name for name in flops if name not in on_chain]
     if plain:

@@ -35,13 +35,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_load $::env(PORT_LOAD) [all_outputs]
 read_parasitics
 
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-if {![string match "*Found 0 unannotated drivers*" $annotation]
-    || ![string match "*Found 0 partially unannotated drivers*" $annotation]} {
-  puts "ERROR: some drivers have no parasitics"
-  exit 1
-}
+source [file join [file dirname [info script]] .. annotation.tcl]
+check_parasitic_annotation
 
 set figures [open $::env(PORT_OUT) w]
 puts $figures "figure\tport\tedge\tvalue_ns\tcell\tlibrary"
