@@ -5,7 +5,7 @@ Baffin-DOA is delivered as one hard block, ``baffin_doa``, with the four
 rotation tiles and six SRAMs inside it. This page is for the team that places
 it in the radar SoC. Port behaviour is in the Baffin-DOA interface, and the
 design itself in the Baffin-DOA specification. Figures name the run that gave
-them; run 033 is the release run of release 1.1 (``make signoff`` and ``make
+them; run 036 is the release run of release 1.2 (``make signoff`` and ``make
 handoff`` from a clean checkout of the release commit).
 
 Views
@@ -27,32 +27,32 @@ built from.
    * - ``baffin_doa.gds``
      - Layout, the top's final GDS merged with the tiles', the SRAMs' and the
        cells' layouts (copied from ``build/baffin_doa/6_final.gds``)
-     - 033
+     - 036
    * - ``baffin_doa.lef``
      - Abstract for placement and routing (``flow/baffin_doa/handoff.tcl``
        writes it, ``flow/common/abstract_lanes.py`` opens the pin lanes,
        ``verify/abstract/check_abstract.py`` checks every pin; see below)
-     - 033
+     - 036
    * - ``baffin_doa_slow.lib``
      - Timing model at 1.08 V, 125 C, maximum RC (capacitance x 1.12)
-     - 033
+     - 036
    * - ``baffin_doa_fast.lib``
      - Timing model at 1.32 V, -40 C, minimum RC (capacitance x 0.88),
        written in a session of its own with only the fast libraries loaded
-     - 033
+     - 036
    * - ``baffin_doa.v``
      - Final netlist, with the tiles as instances of ``rot_tile`` and the
        SRAMs as instances of the kit's macros
-     - 033
+     - 036
    * - ``baffin_doa_slow.spef``, ``baffin_doa_fast.spef``
      - Parasitics of the top's own nets at the two corners
-     - 033
+     - 036
    * - ``baffin_doa_func_slow.sdc``, ``baffin_doa_func_fast.sdc``,
        ``baffin_doa_shift_slow.sdc``, ``baffin_doa_shift_fast.sdc``
      - The constraints of each mode that the block was closed with, less the
        ports' driving cells, one file a corner with the port budgets as
        numbers (see Constraints)
-     - 033
+     - 036
 
 The Liberty models are written from the routed top with the tiles' own
 timing views, on extraction with the technology LEF's via resistances, and
@@ -70,14 +70,23 @@ larger. The check fails on a damaged model (``tests/test_liberty_check.py``).
    :widths: 20 20 60
 
    * - Corner
-     - Result (run 033)
+     - Result (run 036)
      - Largest difference, model against flat
    * - slow
      - 534 of 534
-     - 0.040 ns, snapshot hold (``snapshot_data[50]``)
+     - 0.036 ns, latest clock insertion
    * - fast
      - 534 of 534
-     - 0.013 ns, snapshot hold (``snapshot_data[50]``)
+     - 0.012 ns, snapshot hold (``snapshot_data[7]``)
+
+The fast corner pairs the kit's standard cells at 1.32 V and -40 C with its
+SRAMs at 1.32 V and -55 C, the only fast views the kit ships of each. Hold
+into the memories is therefore timed with the cells a little slower than at
+-55 C, which flatters it: with every cell's early delay a further 3% faster,
+the worst hold into a memory input falls from 0.064 to 0.026 ns (``make
+flat-timing-cold``, run 037). Out of the memories the -55 C clock-to-output
+errs on the safe side. The Baffin-DOA specification's Corners section gives
+the reasoning.
 
 Figures whose far end is an SRAM pin rest on the kit's SRAM models, which
 have no layout-extracted timing inside: at the fast corner the earliest clock
@@ -100,8 +109,8 @@ the top routes against, is made the same way.
 Outline and pins
 ----------------
 
-The outline is 3900.96 x 1950.48 um (2:1), with the core 15.36 um inside it
-on the west and east and 15.12 um on the south and north. All 179 signal pins
+The outline is 3916.08 x 1958.04 um (2:1), with the core 15.36 um inside it
+on the west, 15.60 um on the east and 15.12 um on the south and north. All 179 signal pins
 lie on the outline, on Metal3 on the west and east edges and on Metal2 on the
 south edge; the north edge has none.
 ``doc/views/baffin_doa_pins.csv`` lists each pin's edge, order, layer and
@@ -154,21 +163,21 @@ chip's TopMetal1 stops at the outline. The abstract's TopMetal1 and TopMetal2
 obstruction covers the whole outline, the straps' ends 15.36 um inside the
 west and east edges included, so a chip grid at another pitch cannot reach
 the pins from the side: keep the pitch. Static IR drop inside the block, fed
-at every strap, is 0.06% at the top and 0.03% in a tile (sign-off ``ir``,
-run 033), against 1.5% each; the chip's grid has the rest of the 3% a rail.
+at every strap, is 0.06% at the top and 0.04% in a tile (sign-off ``ir``,
+run 036), against 1.5% each; the chip's grid has the rest of the 3% a rail.
 
 Clock
 -----
 
 ``clk`` is the only clock: 117.6 MHz (8.5 ns) in functional use and 25 MHz in
 scan shift. Inside the block it reaches every flop and every SRAM clock pin
-2.76 to 3.76 ns after the pin at the slow corner with the late derate, and
-1.13 to 1.51 ns at the fast corner (flat timing, run 033), within the 4.6 ns
-of the neighbours; the flat skew is 0.68 ns at the slow corner, against
+2.79 to 3.68 ns after the pin at the slow corner with the late derate, and
+1.17 to 1.50 ns at the fast corner (flat timing, run 036), within the 4.6 ns
+of the neighbours; the flat skew is 0.57 ns at the slow corner, against
 0.7 ns. The Liberty models give the block's clock tree as
 ``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. The port
 budgets below count from the mean clock arrival at the block's registers,
-3.33 ns at the slow corner (sign-off ``clock_latency_ns``, run 033): a chip
+3.33 ns at the slow corner (sign-off ``clock_latency_ns``, run 036): a chip
 tree that brings ``clk`` to the block's pin that much earlier than to its
 neighbours' registers lines the block up with them.
 
@@ -267,7 +276,7 @@ so does a missing or empty file or an input or output other than ``clk``
 without its delays. ``make handoff-sdc-selftest``, also part of ``make
 handoff``, shows that a copy which sources a missing file fails it, and
 ``tests/test_handoff_sdc.py`` shows each of these faults failing on a small
-block. On the release layout (run 033) the check reads these worst port slacks (ns):
+block. On the release layout (run 036) the check reads these worst port slacks (ns):
 
 .. list-table::
    :header-rows: 1
@@ -279,29 +288,29 @@ block. On the release layout (run 033) the check reads these worst port slacks (
      - Output setup
      - Output hold
    * - ``baffin_doa_func_slow.sdc``
-     - +0.529
-     - +0.447
-     - +0.769
-     - +0.632
+     - +0.504
+     - +0.457
+     - +1.043
+     - +0.523
    * - ``baffin_doa_func_fast.sdc``
-     - +2.588
-     - +0.139
-     - +2.875
-     - +0.268
+     - +2.594
+     - +0.134
+     - +2.918
+     - +0.207
    * - ``baffin_doa_shift_slow.sdc``
-     - +26.279
-     - +0.447
-     - +26.519
-     - +0.632
+     - +26.254
+     - +0.457
+     - +26.793
+     - +0.523
    * - ``baffin_doa_shift_fast.sdc``
-     - +28.338
-     - +0.139
-     - +28.625
-     - +0.268
+     - +28.344
+     - +0.134
+     - +28.668
+     - +0.207
 
 The worst input setup is at ``result_ready``, the worst input hold at
-``snapshot_data[25]`` and the worst output hold at ``result_data[18]`` in
-every file.
+``snapshot_data[31]``, the worst output setup at ``scan_out[16]`` and the
+worst output hold at ``result_data[49]`` in every file.
 
 Reset and scan
 --------------
@@ -335,7 +344,7 @@ Power
 
 Standard-cell power at the typical corner, from gate-level runs of the
 testbench on both levels' final netlists with the sign-off command's
-parasitics (``make power-ratios``, run 033); the SRAMs' power is listed
+parasitics (``make power-ratios``, run 036); the SRAMs' power is listed
 apart:
 
 .. list-table::
@@ -347,20 +356,227 @@ apart:
      - Share of full
      - SRAMs (mW)
    * - Full: one update every 10 cycles
-     - 138.9
+     - 138.3
      - 100%
      - 33.8
    * - Quarter: one update every 40 cycles
-     - 43.7
-     - 31.4%
+     - 43.0
+     - 31.1%
      - 2.9
    * - Idle: clock running, no packets
-     - 7.3
-     - 5.3%
+     - 6.8
+     - 4.9%
      - 0.002
+
+The unused spare cells draw no switching power, since nothing in them
+toggles, and 0.3 uW of leakage in all.
 
 The activity comes from runs without cell delays, so glitch power is left
 out.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both levels carry spare cells, so that a late fix can be
+made in the metal layers alone, with every cell left where it is. Each level
+holds groups named ``spare_GG_NAME`` (``GG`` = 00, 01, and so on), spread over
+the units that a late change is most likely to touch. The tile carries 14
+groups and the top 15 (``flow/common/spares.spec``). Their centres in the
+release 1.2 layouts (``make rot_tile-spares`` and ``make baffin_doa-spares``
+print them), in um from each level's lower left corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Groups 00 to 14 (13 in the tile)
+   * - ``rot_tile``, around the element sequencer and the write-back control
+     - (364, 671), (45, 711), (505, 351), (778, 689), (664, 831), (45, 833),
+       (266, 771), (425, 470), (779, 850), (305, 670), (525, 833), (683, 771),
+       (485, 712), (364, 832)
+   * - ``baffin_doa``, in the logic band, around the receiver, scheduler,
+       collector and result port
+     - (1804, 1551), (3745, 1732), (285, 1653), (3106, 1768), (1045, 1230),
+       (2485, 1351), (566, 1672), (3505, 1733), (1565, 1411), (605, 1230),
+       (2262, 1270), (1885, 1312), (825, 1310), (2005, 1371), (1084, 1471)
+
+Every cell of those units lies within 122 um of a group in the tile and
+within 539 um at the top, where the farthest are the collector's entry
+registers in the feed band below the factor memories. A group contains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Names
+     - Cell
+     - Inputs as released
+   * - ``inv_a``, ``inv_b``
+     - ``sg13g2_inv_2``
+     - tied low
+   * - ``nand2_a``, ``nand2_b``
+     - ``sg13g2_nand2_1``
+     - tied low
+   * - ``nor2_a``, ``nor2_b``
+     - ``sg13g2_nor2_1``
+     - tied low
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - tied low
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - tied low
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - tied low
+   * - ``buf_2``, ``buf_8``
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - tied low
+   * - ``flop_a``, ``flop_b``
+     - ``sg13g2_sdfrbpq_1``
+     - ``D``, ``SCD`` and ``SCE`` tied low, ``RESET_B`` on ``spare_GG_high``,
+       ``CLK`` on ``spare_GG_gclk``
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - ``CLK``, ``GATE`` and ``SCE`` tied low, output ``spare_GG_gclk``
+   * - ``tie_low0`` to ``tie_low3``, ``tie_high``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - drive ``spare_GG_low0`` to ``spare_GG_low3`` and ``spare_GG_high``
+
+Nothing in a group switches until a change uses it, because the group's
+clock gate has its clock and enable tied low. Every spare cell and spare net
+is marked dont_touch, so that no repair in the flow sizes or removes them.
+
+Writing a change
+~~~~~~~~~~~~~~~~
+
+A change is a short patch in ``eco/NAME.eco``. It names the level, the spare
+cells it takes and the pins it moves, one command a line, with ``#`` for
+comments:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Meaning
+   * - ``level LEVEL``
+     - ``rot_tile`` or ``baffin_doa``, once in every patch
+   * - ``use INST MASTER``
+     - the change takes spare cell ``INST``, which must be of cell ``MASTER``
+   * - ``net NAME``
+     - a new net, which must not exist yet
+   * - ``connect INST PIN NET``
+     - takes the pin off its present net, if any, and puts it on ``NET``
+   * - ``disconnect INST PIN``
+     - takes the pin off its net
+
+The stage refuses any other command, an instance, pin or net that does not
+exist, a supply pin or net, and a result in which a net has two drivers or
+loads without a driver. Names are written as the DEF writes them, so a bus
+bit keeps its backslashes (``u_receiver.g_entry\[2\].data_held\[26\]``).
+A patch belongs to the layout it was written for: the names of a rebuilt
+layout are mostly the same, but its cells and wires are not where they were.
+The trial change of the top's 1.2 layout (``eco/trial_top.eco``, run 034)
+gives an example of each kind of edit:
+
+.. code-block:: text
+
+   level baffin_doa
+   use spare_11_buf_8 sg13g2_buf_8
+   use spare_11_nand2_a sg13g2_nand2_1
+   use spare_11_flop_a sg13g2_sdfrbpq_1
+   use spare_11_gate sg13g2_slgcp_1
+
+   net eco_trial_net1775
+   connect spare_11_buf_8 A net1775
+   connect spare_11_buf_8 X eco_trial_net1775
+   connect _11946_ A eco_trial_net1775
+   ...
+   net eco_trial_flop_d
+   connect spare_11_nand2_a A _01836_
+   connect spare_11_nand2_a B _07718_
+   connect spare_11_nand2_a Y eco_trial_flop_d
+   connect spare_11_flop_a D eco_trial_flop_d
+
+   connect spare_11_gate CLK clknet_leaf_2__01198_
+   connect spare_11_gate GATE spare_11_high
+
+Keep every net within the kit's fanout limit of 8. A spare flop is clocked
+by connecting its group's ``gate`` to the clock: ``CLK`` to a leaf net of the
+clock tree near the group (a net from a tree buffer to register clock pins
+with fewer than 8 loads), and ``GATE`` to ``spare_GG_high`` or to an enable.
+The leaf must be near the gate. A leaf 200 um away, on a tile that had been
+rebuilt since its patch was written, broke the clock transition limit
+(235 ps against 150 ps at the typical corner) and the flat skew limit
+(0.712 ns against 0.7 ns).
+
+Applying and checking it
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   make eco ECO=eco/NAME.eco              # apply and reroute, into build/eco/NAME/
+   make eco-signoff ECO=eco/NAME.eco      # sign-off of the result
+   make eco-equivalence ECO=eco/NAME.eco  # the result's netlist against the RTL
+   make eco-flat ECO=eco/NAME.eco         # flat timing with the changed level
+
+``make eco`` (``flow/eco/apply.tcl``) first copies the level's routed
+database and DEF from its build folder (``ECO_RELEASE`` names another) into
+``build/eco/NAME/release``, so that the change is checked against the layout
+it was made on even when the build folder is rebuilt meanwhile. It checks
+every name of the patch, lifts dont_touch from the cells and nets that the
+patch touches, makes the connections and routes again only the nets whose
+pins changed: their wires are removed inside an incremental global route,
+and the detailed router completes them on the level's own layers. A clock
+gate that the patch puts on a clock net gets a clock net at its output, as
+the tree's own gates have. The stage stops on any antenna violation, because
+no diode may be added, and on any router violation. Whether the change kept to
+the metal layers is for the sign-off command's ``frozen`` check to say (see
+below). It writes the database, DEF, netlist and GDS under
+the level's final names into ``build/eco/NAME/``, and lists the pins changed
+and the nets rerouted in ``reports/eco.txt``. On the top it takes about ten
+seconds (run 034).
+
+``make eco-signoff`` runs the sign-off command with the change's own
+configuration, ``signoff/eco_NAME.toml``. It includes the level's
+configuration and adds a ``[frozen]`` section, with the release's DEF as the
+start and ``base_layers``, ``placement``, ``pins`` and ``outline`` kept:
+
+.. code-block:: toml
+
+   include = "signoff/baffin_doa.toml"
+
+   [vars]
+   release = "build/baffin_doa"
+
+   [frozen]
+   start = "$release/6_final.def"
+   keep = ["base_layers", "placement", "pins", "outline"]
+
+The target points the level's layout folder (``layout`` in the level's
+``[vars]``) at ``build/eco/NAME`` and ``release`` at the copy, and runs
+``frozen``, ``equiv`` and the timing and layout groups into
+``build/signoff/eco_NAME`` (about four minutes on the top). The ``frozen``
+check is what shows that a change is metal-only: ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` must be 0. Its
+``nets_rerouted`` counted 12 in run 034, where the stage rerouted 10. A
+spare flop clocked through its group's gate is one gate below the leaf it
+hangs on, and in run 034 it became the block's latest clock pin (flat skew
+0.573 to 0.640 ns), so run ``make eco-flat`` on every change that clocks
+one. For a change of the tile the target
+also writes the tile's views from the new database into
+``build/eco/NAME/views`` and runs the top's timing and layout checks on them
+into ``build/signoff/eco_NAME_top``. Because that tile run is partial, the
+top then counts the tile's power from its Liberty view alone.
+
+``make eco-equivalence`` proves the new netlist equal to the RTL, as the
+level's own equivalence check does. ``make eco-flat`` runs the project's flat
+timing on the netlist and parasitics of the change's sign-off run, with the
+other level's from its own release run, into ``build/eco/NAME/flat``. None
+of these targets starts the layout flow: a missing input stops them with the
+name of the target that makes it.
 
 Not run or not checked
 ----------------------
@@ -370,12 +586,12 @@ Not run or not checked
 - The tiles are black boxes in the top's DRC and LVS, which rely on the
   tile's own sign-off.
 - The sign-off DRC of both levels leaves out the kit's extra rules, as the
-  sign-off command allows for designs of this size. They were run on release
-  1.0's GDS files, with 0 markers, at the top (run 024, tiles and SRAMs as
-  black boxes) and in the tile (run 025), and were not run on release 1.1.
+  sign-off command allows for designs of this size. They were run on the GDS
+  files of release 1.2's release run, at the top (tiles and SRAMs as black
+  boxes) and in the tile (run 037), as on release 1.0's (runs 024 and 025).
 - A stricter antenna deck, which counts only a diode on a gate's own net,
-  ran on the top GDS of release 1.1 with tiles and SRAMs included: 0 markers
-  (run 033), as on release 1.0 (run 026).
+  ran on the top GDS of release 1.1 with tiles and SRAMs included (0
+  markers, run 033) and of release 1.0 (run 026); it was not run on 1.2.
 - Density and metal fill were not run.
 - The block was not placed in a chip grid: the supply hook-up above is not
   checked by any DRC, and no chip-level timing was run with these models.

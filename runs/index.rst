@@ -370,3 +370,43 @@ the adjusted capacity. Area is standard-cell area.
      - 0 / 0
      - 438,588 / 452,604
      - release 1.1
+   * - 034
+     - top
+     - metal-only change on the 1.2 layout
+     - +0.206
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 460,155
+     - ECO trial, frozen passed
+   * - 035
+     - both
+     - trial layouts with spares
+     - +0.863 / +0.210
+     - 0 / 0
+     - +0.022 / +0.050
+     -
+     -
+     -
+     - spare layouts, fixes
+   * - 036
+     - both
+     - release 1.2, bb07d5f
+     - +0.863 / +0.210
+     - 0 / 0
+     - +0.022 / +0.054
+     -
+     - 0 / 0
+     - 442,665 / 460,155
+     - release 1.2
+   * - 037
+     - both
+     - extra DRC, SDC compare, cold cells
+     -
+     -
+     -
+     -
+     - 0 / 0
+     -
+     - checks on 1.2
