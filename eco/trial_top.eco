@@ -1,5 +1,7 @@
 # Trial change of the top's 1.2 layout (run 034): spare group 11, in the collector
 level baffin_doa
+base 85d6e48731b4e14bbb8d6928d9789df0
+block rot_tile 2b7c4e94ee7cc3be30ab9845539ed215
 use spare_11_buf_8 sg13g2_buf_8
 use spare_11_nand2_a sg13g2_nand2_1
 use spare_11_flop_a sg13g2_sdfrbpq_1

@@ -36,6 +36,38 @@ eco_check_patch = test -n '$(ECO)' || { echo 'name the patch: make $@ ECO=eco/NA
     $(call eco_require,$(ECO)); \
     test -n '$(ECO_FINAL.$(ECO_LEVEL))' || { echo '$(ECO) names no level rot_tile or baffin_doa'; exit 1; }
 
+# A patch names the digest of the routed DEF that it was written for, and is applied to no other layout.
+# $(call eco_check_base,PATCH,DEF)
+eco_check_base = base=$$(sed -n 's/^[[:space:]]*base[[:space:]]\{1,\}\([0-9a-f]\{32\}\)[[:space:]]*$$/\1/p' $(1)); \
+    test -n "$$base" || { echo '$(1) names no base layout digest'; exit 1; }; \
+    test "$$(sed -n 's/^[[:space:]]*base[[:space:]].*/x/p' $(1) | wc -l)" = 1 || { echo '$(1): one base line expected'; exit 1; }; \
+    found=$$(md5sum < $(2) | cut -c1-32); \
+    test "$$found" = "$$base" || { echo "$(1) was written for the layout $$base, and $(2) is $$found"; exit 1; }; \
+    echo "base layout $$found"
+
+# A change of the top names the routed DEF of each hardened block that it keeps ('block NAME DIGEST'). The
+# block's DEF must have that digest, and the digests of its DEF and GDS are kept with the change, so that its
+# sign-off can show that it read the same block.
+# $(call eco_check_blocks,PATCH,REPORT)
+eco_check_blocks = mkdir -p $(dir $(2)) && : > $(2) && \
+    sed -n 's/^[[:space:]]*block[[:space:]]\{1,\}\([a-z_]*\)[[:space:]]\{1,\}\([0-9a-f]\{32\}\)[[:space:]]*$$/\1 \2/p' $(1) | \
+    while read -r block digest; do \
+        folder=$$(case $$block in rot_tile) echo $(TILE_BUILD);; *) echo unknown;; esac); \
+        test -f $$folder/6_final.def || { echo "$(1): no routed DEF of block $$block"; exit 1; }; \
+        found=$$(md5sum < $$folder/6_final.def | cut -c1-32); \
+        test "$$found" = "$$digest" || { echo "$(1): block $$block was $$digest, and $$folder/6_final.def is $$found"; exit 1; }; \
+        echo "$$block def $$found $$folder/6_final.def" >> $(2); \
+        echo "$$block gds $$(md5sum < $$folder/6_final.gds | cut -c1-32) $$folder/6_final.gds" >> $(2); \
+        echo "block $$block $$found"; \
+    done
+
+# The digests kept with a change still hold
+# $(call eco_recheck_blocks,REPORT)
+eco_recheck_blocks = while read -r block kind digest path; do \
+        found=$$(md5sum < $$path | cut -c1-32); \
+        test "$$found" = "$$digest" || { echo "$$block $$kind changed since the change was made: $$path"; exit 1; }; \
+    done < $(1); echo "blocks unchanged: $$(cut -d' ' -f1,2 $(1) | tr '\n' ' ')"
+
 # Apply and reroute
 eco:
 	@$(eco_check_patch)
@@ -51,11 +83,15 @@ eco:
 	@cmp -s $(ECO_START) $(ECO_COPY)/$(ECO_FINAL.$(ECO_LEVEL)).odb && cmp -s $(ECO_START_DEF) $(ECO_COPY)/6_final.def \
 	    || { echo 'the release layout changed while it was copied'; exit 1; }
 	@cd $(ECO_COPY) && md5sum *.odb 6_final.def > release.md5
+	@$(call eco_check_base,$(ECO),$(ECO_COPY)/6_final.def)
+	@$(call eco_check_blocks,$(ECO),$(ECO_DIR)/reports/blocks.txt)
 	@$(ECO_ENV.$(ECO_LEVEL)) ECO_PATCH=$(ECO) ECO_START=$(ECO_COPY)/$(ECO_FINAL.$(ECO_LEVEL)).odb ECO_OUT=$(ECO_DIR) \
 	    ECO_FINAL=$(ECO_FINAL.$(ECO_LEVEL)) ECO_THREADS=$(ECO_THREADS) \
 	    $(PNR) $(ECO_DIR)/logs/apply.log flow/eco/apply.tcl > /dev/null \
 	    || { tail -20 $(ECO_DIR)/logs/apply.log; exit 1; }
 	@grep -E '^(pins changed|nets rerouted)' $(ECO_DIR)/reports/eco.txt
+	@$(PYTHON) verify/eco/rerouted_nets.py $(ECO_COPY)/6_final.def $(ECO_DIR)/6_final.def \
+	    --expect $(ECO_DIR)/reports/eco.txt --report $(ECO_DIR)/reports/rerouted.txt | sed -n '1p;$$p'
 	@$(MAKE) --no-print-directory eco-gds-$(ECO_LEVEL)
 
 .PHONY: eco-gds-rot_tile eco-gds-baffin_doa
@@ -91,17 +127,75 @@ eco-views:
 	@$(PYTHON) verify/abstract/check_abstract.py --tech $(TECH_LEF) $(ECO_DIR)/views/rot_tile.lef.new
 	@mv $(ECO_DIR)/views/rot_tile.lef.new $(ECO_DIR)/views/rot_tile.lef
 
-# Sign-off of the result against the release layout, which the configuration's [frozen] names. A change of the
-# tile is also signed off at the top, on the new views, in a folder of its own. Both runs go ahead when one fails.
-eco-signoff: $(if $(filter rot_tile,$(ECO_LEVEL)),eco-views)
+# Sources of a functional change
+# The folder eco/NAME holds patches of the release's RTL, model and testbench, and may hold the bench's runs
+# (plusargs.txt). They are applied to copies in the build folder, which is replaced only when its content changes.
+ECO_SOURCES := $(ECO_BUILD)/src/$(ECO_NAME)
+ECO_PATCHES := $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)/*.patch)))
+ECO_RUNS := $(if $(ECO_NAME),$(wildcard eco/$(ECO_NAME)/plusargs.txt))
+ECO_DESIGN := $(if $(ECO_PATCHES),$(ECO_SOURCES)/design.json,design.json)
+
+.PHONY: eco-sources
+eco-sources:
+	@$(eco_check_patch)
+	@test -n '$(ECO_PATCHES)' || { echo 'eco/$(ECO_NAME) holds no patch'; exit 1; }
+	@rm -rf $(ECO_SOURCES).new
+	@mkdir -p $(ECO_SOURCES).new
+	@cp -r rtl model tb $(ECO_SOURCES).new/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SOURCES).new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@if test -d $(ECO_SOURCES) && diff -r -q -x design.json $(ECO_SOURCES) $(ECO_SOURCES).new > /dev/null; then \
+	    rm -rf $(ECO_SOURCES).new; \
+	else \
+	    rm -rf $(ECO_SOURCES); mv $(ECO_SOURCES).new $(ECO_SOURCES); \
+	fi
+	@$(PYTHON) flow/common/eco_design.py design.json --sources $(ECO_SOURCES) \
+	    $(if $(ECO_RUNS),--plusargs $(ECO_RUNS)) $(ECO_SOURCES)/design.json.new
+	@cmp -s $(ECO_SOURCES)/design.json.new $(ECO_SOURCES)/design.json \
+	    && rm $(ECO_SOURCES)/design.json.new || mv $(ECO_SOURCES)/design.json.new $(ECO_SOURCES)/design.json
+
+# Synthesis of the changed RTL, as the top's own, for the sign-off's files.synth and the proofs
+ECO_RTL.rot_tile = $(foreach file,$(VERIFY_TILE_RTL),$(firstword $(wildcard $(ECO_SOURCES)/$(file)) $(file)))
+ECO_RTL.baffin_doa = $(foreach file,$(TOP_RTL),$(firstword $(wildcard $(ECO_SOURCES)/$(file)) $(file)))
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth/$(ECO_NAME)
+ECO_SYNTH := $(if $(ECO_PATCHES),$(ECO_SYNTH_DIR)/1_synth.v,$(ECO_RELEASE)/1_synth.v)
+
+.PHONY: eco-synth
+eco-synth: eco-sources
+	@$(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/1_synth.v ECO=$(ECO)
+
+$(ECO_SYNTH_DIR)/1_synth.v: $(ECO_RTL.baffin_doa) $(TOP_SDC) tools/synth.tcl
+	@test '$(ECO_LEVEL)' = baffin_doa || { echo 'a change of the tile is synthesized by its own flow'; exit 1; }
+	@$(call eco_require,$(TOP_TILE_LIB),rot_tile-views)
+	@echo '$(ECO_NAME): synthesis of the changed RTL'
+	@mkdir -p $(ECO_SYNTH_DIR)/reports $(ECO_SYNTH_DIR)/logs
+	@printf '%s\n' $(abspath $(ECO_RTL.baffin_doa)) > $(ECO_SYNTH_DIR)/1_synth_files.f
+	@$(SYNTHESIZE) threads $(TOP_SYNTH_THREADS) top baffin_doa files $(ECO_SYNTH_DIR)/1_synth_files.f \
+	    libs "$(strip $(TOP_SLOW_LIBS) $(TOP_TILE_LIB))" lefs "$(TOP_TECH_LEF) $(TOP_CELL_LEF)" \
+	    blackboxes rot_tile dont_use "$(TOP_SYNTH_DONT_USE)" sdc $(TOP_SDC) \
+	    reports $(ECO_SYNTH_DIR)/reports out $@.new > $(ECO_SYNTH_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH_DIR)/logs/1_synth.log; exit 1; }
+	@mv $@.new $@
+
+# Sign-off of the result against the release layout, which the configuration's [frozen] names. A functional
+# change is judged whole, on its own design description and synthesized netlist; a change that keeps the
+# function runs the groups that the layout touches. A change of the tile is also signed off at the top, on the
+# new views, in a folder of its own. Both runs go ahead when one fails.
+ECO_SIGNOFF_ONLY ?= $(if $(ECO_PATCHES),,frozen,equiv,timing,layout)
+ECO_SIGNOFF_VARS = -D layout=$(ECO_DIR) -D release=$(ECO_COPY) \
+    $(if $(ECO_PATCHES),-D design=$(ECO_DESIGN) -D synth=$(ECO_SYNTH))
+
+eco-signoff: $(if $(filter rot_tile,$(ECO_LEVEL)),eco-views) $(if $(ECO_PATCHES),eco-synth)
 	@$(eco_check_patch)
 	@$(call eco_require,$(ECO_DIR)/6_final.gds,eco ECO=$(ECO))
 	@$(call eco_require,$(ECO_COPY)/6_final.def,eco ECO=$(ECO))
 	@$(call eco_require,$(ECO_CONFIG))
+	@$(call eco_recheck_blocks,$(ECO_DIR)/reports/blocks.txt)
 	@signoff validate $(ECO_CONFIG)
 	@status=0; \
-	signoff run $(ECO_CONFIG) -D layout=$(ECO_DIR) -D release=$(ECO_COPY) \
-	    --only frozen,equiv,timing,layout --out $(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) || status=1; \
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) \
+	    $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) --out $(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) || status=1; \
 	if [ '$(ECO_LEVEL)' = rot_tile ]; then \
 	    signoff run signoff/baffin_doa.toml -D tile_layout=$(ECO_DIR) -D tile_signoff=$(ECO_SIGNOFF) \
 	        --only timing,layout --out $(ECO_SIGNOFF)_top -j $(ECO_SIGNOFF_JOBS) || status=1; \
@@ -122,12 +216,110 @@ ifneq ($(ECO_FINAL.$(ECO_LEVEL)),)
 ECO_NETLIST := $(VERIFY_BUILD)/netlists/eco/$(ECO_NAME).v
 $(eval $(call stage_netlist_rule,eco/$(ECO_NAME),$(ECO_RESULT),eco ECO=$(ECO)))
 ifeq ($(ECO_LEVEL),rot_tile)
-$(eval $(call equivalence_rule,eco_$(ECO_NAME),rot_tile,$(ECO_NETLIST),$(VERIFY_TILE_RTL),$(VERIFY_CELL_LIB),,free,1800,$(ECO_NETLIST),$(ECO_RESULT)))
+$(eval $(call equivalence_rule,eco_$(ECO_NAME),rot_tile,$(ECO_NETLIST),$(foreach file,$(VERIFY_TILE_RTL),$(if $(ECO_PATCHES),$(ECO_SOURCES)/$(file),$(file))),$(VERIFY_CELL_LIB),,free,1800,$(ECO_NETLIST),$(ECO_RESULT)))
 else
-$(eval $(call equivalence_rule,eco_$(ECO_NAME),baffin_doa,$(ECO_NETLIST),$(VERIFY_TOP_RTL),$(VERIFY_CELL_LIB) $(VERIFY_MEMORY_LIBS),rot_tile,dont_care,3600,$(ECO_NETLIST),$(ECO_RESULT)))
+$(eval $(call equivalence_rule,eco_$(ECO_NAME),baffin_doa,$(ECO_NETLIST),$(foreach file,$(VERIFY_TOP_RTL),$(if $(ECO_PATCHES),$(ECO_SOURCES)/$(file),$(file))),$(VERIFY_CELL_LIB) $(VERIFY_MEMORY_LIBS),rot_tile,dont_care,3600,$(ECO_NETLIST),$(ECO_RESULT)))
 endif
-eco-equivalence: verify-equivalence-eco_$(ECO_NAME)
+eco-equivalence: $(if $(ECO_PATCHES),eco-sources) verify-equivalence-eco_$(ECO_NAME)
 else
 eco-equivalence:
 	@$(eco_check_patch)
 endif
+
+# The project's own checks on a changed top
+# They read the change's netlist, its sign-off run's netlist and parasitics, and the tile's release results, each
+# into a folder of the change's own.
+ECO_CHECKS_VARS = VERIFY_BUILD=$(ECO_DIR)/verify VERIFY_TOP_FLOW=$(ECO_DIR) VERIFY_TOP_STITCHED=6_final \
+    VERIFY_TILE_STITCHED=12_final VERIFY_TOP_CHAINS=$(ECO_DIR)/reports/scan_chains.txt \
+    CHECKS_TOP_SIGNOFF=$(ECO_SIGNOFF) CHECKS_BUILD=$(ECO_DIR)/checks
+ECO_CHECKS := eco-equivalence eco-scan-shift eco-four-state eco-clock-gating eco-spares eco-flat eco-power \
+    eco-handoff
+
+.PHONY: eco-checks eco-chains eco-scan-shift eco-four-state eco-clock-gating eco-spares eco-power eco-handoff
+eco-checks:
+	@failed=""; \
+	for step in $(ECO_CHECKS); do \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory $$step ECO=$(ECO) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-checks: every check passed"
+
+# The chains of the change's netlist, from the release's report and the flops that the change stitched in
+eco-chains:
+	@$(eco_check_patch)
+	@$(call eco_require,$(ECO_DIR)/6_final.v,eco ECO=$(ECO))
+	@$(PYTHON) flow/common/eco_chains.py $(ECO_RELEASE)/reports/scan_chains.txt $(ECO_DIR)/6_final.v \
+	    $(ECO_DIR)/reports/scan_chains.txt
+
+eco-scan-shift: eco-chains
+	@$(MAKE) --no-print-directory $(ECO_LEVEL)-scan-shift $(ECO_CHECKS_VARS)
+
+eco-four-state:
+	@$(eco_check_patch)
+	@$(MAKE) --no-print-directory four-state-netlist $(ECO_CHECKS_VARS)
+
+eco-clock-gating:
+	@$(eco_check_patch)
+	@$(MAKE) --no-print-directory clock-gating $(ECO_CHECKS_VARS)
+
+eco-spares:
+	@$(eco_check_patch)
+	@mkdir -p $(ECO_DIR)/checks/spares
+	$(SPARES_CHECK) --level $(ECO_LEVEL) --def $(ECO_DIR)/6_final.def --report $(ECO_DIR)/checks/spares/$(ECO_LEVEL).txt
+
+eco-power:
+	@$(eco_check_patch)
+	@$(MAKE) --no-print-directory power-split $(ECO_CHECKS_VARS)
+
+# The top's hand-off views, written from the changed layout and checked against its flat timing
+eco-handoff:
+	@$(eco_check_patch)
+	@test '$(ECO_LEVEL)' = baffin_doa || { echo 'the hand-off views are the top'"'"'s'; exit 1; }
+	@$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(ECO_DIR) CHECKS_TOP_SIGNOFF=$(ECO_SIGNOFF) \
+	    HANDOFF_CHECK_BUILD=$(ECO_DIR)/handoff_check
+
+# The base layout check must refuse another DEF: here the change's own result, whose digest differs from the
+# release's.
+.PHONY: eco-base-selftest
+eco-base-selftest:
+	@$(eco_check_patch)
+	@$(call eco_require,$(ECO_DIR)/6_final.def,eco ECO=$(ECO))
+	@if ( $(call eco_check_base,$(ECO),$(ECO_DIR)/6_final.def) ) > $(ECO_DIR)/reports/base_selftest.txt 2>&1; then \
+	    echo 'eco-base-selftest: the base check took another DEF'; exit 1; \
+	fi
+	@cat $(ECO_DIR)/reports/base_selftest.txt
+	@echo 'eco-base-selftest: the base check refused another DEF, as it must'
+
+# Decks on a changed top's GDS, beside its sign-off: the kit's extra DRC rules and its density rules, each from a
+# copy of the top's configuration with the deck turned on and the change's layout in place, and the stricter antenna
+# deck (flow/signoff.mk). Each takes long on one core and writes a folder of its own.
+.PHONY: eco-decks eco-drc-extra eco-density eco-antenna-strict
+ECO_DECKS := $(ECO_DIR)/decks
+eco-decks: eco-drc-extra eco-density eco-antenna-strict
+
+# $(call eco_deck_config,SED_SCRIPT,LINE_EXPECTED,NAME)
+eco_deck_config = mkdir -p $(ECO_DECKS) && \
+    sed -e '$(1)' -e '/^design = /i name = "baffin_doa"' signoff/baffin_doa.toml > $(ECO_DECKS)/$(3).toml && \
+    grep -q '^$(2)$$' $(ECO_DECKS)/$(3).toml && signoff validate $(ECO_DECKS)/$(3).toml
+
+eco-drc-extra:
+	@$(eco_check_patch)
+	@$(call eco_require,$(ECO_DIR)/6_final.gds,eco ECO=$(ECO))
+	@$(call eco_deck_config,s/^extra_rules = false/extra_rules = true/,extra_rules = true,drc_extra)
+	signoff run $(ECO_DECKS)/drc_extra.toml -D layout=$(ECO_DIR) --only drc --out $(ECO_DECKS)/drc_extra -v
+
+eco-density:
+	@$(eco_check_patch)
+	@$(call eco_require,$(ECO_DIR)/6_final.gds,eco ECO=$(ECO))
+	@$(call eco_deck_config,/^extra_rules = false/a density = true,density = true,density)
+	signoff run $(ECO_DECKS)/density.toml -D layout=$(ECO_DIR) --only drc --out $(ECO_DECKS)/density -v
+
+eco-antenna-strict: $(ANTENNA_STRICT_DIR)/strict.drc
+	@$(eco_check_patch)
+	@$(call eco_require,$(ECO_DIR)/6_final.gds,eco ECO=$(ECO))
+	@mkdir -p $(ECO_DECKS)
+	klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc -rd input=$(abspath $(ECO_DIR)/6_final.gds) -rd topcell=baffin_doa \
+	    -rd report=$(abspath $(ECO_DECKS))/antenna_strict.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	    > $(ECO_DECKS)/antenna_strict.log 2>&1
+	$(PYTHON) verify/antenna/antenna_report.py $(ECO_DECKS)/antenna_strict.lyrdb

@@ -137,6 +137,12 @@ define four_state_run
 	    test $$status -eq 0 && grep -q 'PASS:' $(VERIFY_RESET)/$(1)/run.log
 endef
 
+# The top's stitched netlist with the tile's, for a change of the top's layout
+.PHONY: four-state-netlist
+four-state-netlist: $(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v \
+        $(VERIFY_BUILD)/netlists/baffin_doa/$(VERIFY_TOP_STITCHED).v
+	$(call four_state_run,baffin_doa_netlist,$(VERIFY_CELL_MODELS) $(VERIFY_MEMORY_MODELS) $^)
+
 four-state: $(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v
 	$(call four_state_run,baffin_doa_rtl,+define+FUNCTIONAL $(VERIFY_TILE_RTL) $(filter-out $(VERIFY_TILE_RTL),$(VERIFY_TOP_RTL)) $(VERIFY_CELL_MODELS) $(VERIFY_MEMORY_MODELS))
 	$(call four_state_run,rot_tile_netlist,+define+RESET_X_TILE $(VERIFY_CELL_MODELS) $<)

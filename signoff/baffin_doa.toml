@@ -1,17 +1,19 @@
 # Top level: implementation settings
 include = "signoff/baffin_doa.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 3
 
-# The folders of the top's layout, of the tile's layout and views, and of the tile's sign-off run, which a
-# metal-only change of either level replaces with its own (flow/eco.mk)
+# The design description and synthesized netlist, the folders of the top's layout, of the tile's layout and views,
+# and of the tile's sign-off run. A change after release replaces them with its own (flow/eco.mk).
 [vars]
+design = "design.json"
+synth = "build/baffin_doa/1_synth.v"
 layout = "build/baffin_doa"
 tile_layout = "build/rot_tile"
 tile_signoff = "build/rot_tile/signoff"
 
 [files]
-synth = "build/baffin_doa/1_synth.v"
+synth = "$synth"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 

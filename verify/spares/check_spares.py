@@ -36,6 +36,28 @@ def read_def(path: str) -> tuple[float, list[tuple[str, str, float, float]]]:
     return dbu, found
 
 
+def used_pins(path: str) -> dict[str, list[str]]:
+    """Spare cells that a net other than their group's ties and gated clock reaches, with those pins."""
+    text = Path(path).read_text()
+    start = text.find("\nNETS ")
+    end = text.find("END NETS", start)
+    if start < 0 or end < 0:
+        raise ValueError(f"{path}: no NETS section")
+    used: dict[str, list[str]] = {}
+    for entry in text[start:end].split(";")[1:]:
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match:
+            continue
+        net = match.group(1).replace("\\", "")
+        if re.match(r"^spare_\d+_(low\d*|high|gclk)$", net):
+            continue
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0]):
+            inst = inst.replace("\\", "")
+            if SPARE.match(inst):
+                used.setdefault(inst, []).append(pin)
+    return used
+
+
 def lef_sizes(paths: list[str]) -> dict[str, tuple[float, float]]:
     sizes = {}
     for path in paths:
@@ -101,8 +123,17 @@ def check(spec_path: str, level: str, def_path: str, lefs: list[str]) -> tuple[b
     lines.append(f"{'FAIL' if failed else 'PASS'}: {level}: {len(complete)} of {plan.groups} groups complete, "
                  f"{cell_count} spare cells, {area:.1f} um2; reach {reach:.1f} um (limit {plan.reach_um:g}) "
                  f"over {len(units)} cells of {', '.join(plan.units)}, farthest {farthest or 'none'}")
+    used = used_pins(def_path)
     for number, (x, y) in sorted(complete.items()):
-        lines.append(f"  group {number:02d} at ({x:.1f}, {y:.1f}) um")
+        taken = sorted(name.split("_", 2)[2] for name in used if SPARE.match(name).group(1) == f"{number:02d}")
+        state = f"; used {', '.join(taken)}; {len(expected) - len(taken)} of {len(expected)} left" if taken else ""
+        lines.append(f"  group {number:02d} at ({x:.1f}, {y:.1f}) um{state}")
+    if used:
+        lines.append(f"used: {len(used)} spare cells in {len({SPARE.match(name).group(1) for name in used})} groups")
+        for name in sorted(used):
+            lines.append(f"  {name}: {' '.join(sorted(used[name]))}")
+    else:
+        lines.append("used: none")
     return not failed, lines
 
 
