@@ -14,8 +14,8 @@ import spares  # noqa: E402
 SPEC = ROOT / "flow" / "common" / "spares.spec"
 
 
-def layout(path: Path, groups: int, unit_cells: list[tuple[int, int]]) -> Path:
-    """A DEF with the level's groups at 100 um steps along x and the given unit cells (um)."""
+def layout(path: Path, groups: int, unit_cells: list[tuple[int, int]], nets: list[str] = ()) -> Path:
+    """A DEF with the level's groups at 100 um steps along x, the given unit cells (um) and nets."""
     spec = spares.read_spec(str(SPEC))
     lines = []
     for group in range(groups):
@@ -24,7 +24,9 @@ def layout(path: Path, groups: int, unit_cells: list[tuple[int, int]]) -> Path:
     for index, (x, y) in enumerate(unit_cells):
         lines.append(f"    - u_sequencer.cell_{index} sg13g2_nand2_1 + PLACED ( {x * 1000} {y * 1000} ) N ;")
     text = ("VERSION 5.8 ;\nDESIGN rot_tile ;\nUNITS DISTANCE MICRONS 1000 ;\n"
-            f"COMPONENTS {len(lines)} ;\n" + "\n".join(lines) + "\nEND COMPONENTS\nEND DESIGN\n")
+            f"COMPONENTS {len(lines)} ;\n" + "\n".join(lines) + "\nEND COMPONENTS\n"
+            f"NETS {len(nets) + 1} ;\n    - spare_00_low0 ( spare_00_tie_low0 L_LO ) ( spare_00_inv_a A ) ;\n"
+            + "".join(f"    - {net} ;\n" for net in nets) + "END NETS\nEND DESIGN\n")
     path.write_text(text)
     return path
 
@@ -65,3 +67,27 @@ def test_reach_over_limit_fails(tmp_path):
     passed, lines = run(layout(tmp_path / "far.def", groups, [(10, 5000)]))
     assert not passed
     assert lines[0].startswith("FAIL: rot_tile")
+
+
+def test_used_cells_listed(tmp_path):
+    groups = spares.read_spec(str(SPEC)).levels["rot_tile"].groups
+    nets = ["change_a ( u_sequencer.cell_0 Y ) ( spare_02_nor2_a A )", "change_b ( spare_02_nor2_a Y ) ( spare_02_inv_b A )"]
+    passed, lines = run(layout(tmp_path / "used.def", groups, [(10, 5)], nets))
+    assert passed, lines
+    assert any(line.startswith("  group 02 at") and "used inv_b, nor2_a; 17 of 19 left" in line for line in lines), lines
+    assert "used: 2 spare cells in 1 groups" in lines
+    assert all("group 00" not in line or "used" not in line for line in lines)
+
+
+def test_no_nets_fails(tmp_path):
+    groups = spares.read_spec(str(SPEC)).levels["rot_tile"].groups
+    good = layout(tmp_path / "good.def", groups, [(10, 5)])
+    bad = tmp_path / "bad.def"
+    text = good.read_text()
+    bad.write_text(text[:text.index("NETS ")] + "END DESIGN\n")
+    try:
+        run(bad)
+    except ValueError as error:
+        assert "no NETS section" in str(error)
+    else:
+        raise AssertionError("a layout without nets was accepted")
