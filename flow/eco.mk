@@ -4,7 +4,7 @@
 
 ECO_BUILD ?= build/eco
 ECO_THREADS := 4
-ECO_SIGNOFF_JOBS := 4
+ECO_SIGNOFF_JOBS := $(SIGNOFF_JOBS)
 
 ECO_NAME := $(basename $(notdir $(ECO)))
 ECO_LEVEL := $(if $(ECO),$(shell sed -n 's/^[[:space:]]*level[[:space:]]\{1,\}\([a-z_]*\).*/\1/p' $(ECO) 2>/dev/null))
@@ -276,8 +276,7 @@ eco-power:
 eco-handoff:
 	@$(eco_check_patch)
 	@test '$(ECO_LEVEL)' = baffin_doa || { echo 'the hand-off views are the top'"'"'s'; exit 1; }
-	@$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(ECO_DIR) CHECKS_TOP_SIGNOFF=$(ECO_SIGNOFF) \
-	    HANDOFF_CHECK_BUILD=$(ECO_DIR)/handoff_check
+	@$(MAKE) --no-print-directory handoff-level HANDOFF_TOP=$(ECO_DIR) CHECKS_TOP_SIGNOFF=$(ECO_SIGNOFF)
 
 # The base layout check must refuse another DEF: here the change's own result, whose digest differs from the
 # release's.
