@@ -18,6 +18,25 @@ baffin_doa,setup_slack_ns,0.210451
 baffin_doa,synth_cells,11997
 baffin_doa,timed_endpoints,23724
 baffin_doa,wire_length_um,1.92471e+06
+eco_counter_mode,bench_cycles,9176
+eco_counter_mode,bench_cycles_per_update,10
+eco_counter_mode,bench_spacing16_cycles_per_update,10
+eco_counter_mode,bench_spacing1_cycles_per_update,60
+eco_counter_mode,bench_spacing6_cycles_per_update,10
+eco_counter_mode,bench_spacing8_cycles_per_update,10
+eco_counter_mode,cell_area_um2,460155
+eco_counter_mode,core_area_um2,7.48973e+06
+eco_counter_mode,die_area_um2,7.66784e+06
+eco_counter_mode,excepted_endpoints,8
+eco_counter_mode,exceptions,6
+eco_counter_mode,hold_slack_ns,0.053894
+eco_counter_mode,max_delays_ns,8.5
+eco_counter_mode,period_ns,8.5
+eco_counter_mode,power_mw,139.666
+eco_counter_mode,setup_slack_ns,0.210451
+eco_counter_mode,synth_cells,12351
+eco_counter_mode,timed_endpoints,23732
+eco_counter_mode,wire_length_um,1.92783e+06
 rot_tile,bench_cycles,9176
 rot_tile,bench_cycles_per_update,10
 rot_tile,bench_spacing16_cycles_per_update,10
