@@ -156,3 +156,111 @@ an engine latency of 42 cycles and D = 45.
      - ``snapshot_first`` marks each header; after reset the receiver drops
        only until a beat with it.
      - Testbench runs ``first_after_reset`` and ``reset``; run 022.
+
+Release 1.3: the counter mode
+-----------------------------
+
+The change's own review was held before the RTL patch, from the
+requirements and the change's plan alone. Rows 16 to 20 come from the plan's
+review and rows 21 to 28 from that reading. The testbench cases named here
+are those of the change's testbench patch, which run after four of the 1.2
+runs (``+counter=1`` to ``+counter=4``). Run 038 holds the development runs
+of the change and run 039 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 30 30
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - 16
+     - The mode shows only where an increment's operand is 65535, so a test
+       that never reaches it cannot tell the modes apart.
+     - Every ordering case reaches 65535 (65534 for the double drop) by
+       one-beat drops after reset and ends with a drop and a readout.
+     - All eleven counter cases; six of them fail on the 1.2 RTL (run 038).
+   * - 17
+     - An enable built from the port's valid and ready would load the mode
+       one cycle early, on a beat that the framing may still drop.
+     - The gate's enable is the receiver's own framed-header term (net
+       ``_01673_``) with the good register-0 decode.
+     - Equivalence of the changed netlist with the patched RTL; the case
+       "writes that keep mode 0"; hand mutants without ``beat_first`` and
+       without ``beat_valid`` (run 038).
+   * - 18
+     - The spare gate's test enable and both paths into the new flop can break
+       scan or hold.
+     - The test enable is on the receiver's ``test_mode`` net. The scan
+       output takes a spare buffer, since the flop is clocked 0.33 ns ahead
+       of the next flop in its chain.
+     - Sign-off hold in both modes, +0.064 ns func and +0.054 ns shift at
+       the fast corner; scan shift through the lengthened chain 19.
+   * - 19
+     - Both saturation terms lie in series on the double-drop path, so each
+       must take the mode.
+     - The shared all-ones term of bits 15 to 1 (``net1662``) is masked by
+       the mode before both terms.
+     - The four double-drop cases; the hand mutants that drop the mode from
+       either term (run 038); equivalence.
+   * - 20
+     - A count is exact only while fewer than 65,536 drops fall between two
+       readouts.
+     - The interface gives the bound and the 32,768-cycle readout interval.
+     - Interface, Counter mode.
+   * - 21
+     - The enable could load the mode on a register-0 write whose k is
+       refused or that is not one beat long.
+     - The enable includes the receiver's good-header term, which holds both
+       checks.
+     - The case "writes that keep mode 0" (k of 11 and 3, a two-beat write,
+       each with bit 16 set); equivalence.
+   * - 22
+     - The mode flop sits behind a gate that opens only for a mode write, so
+       only its asynchronous reset clears it.
+     - The flop's reset pin is on the receiver's reset net ``net5335``. Note
+       that a simulation starting in reset with no falling edge of
+       ``rst_n`` leaves it at its start value, unlike the receiver's other
+       gated flops, whose gates also open during reset.
+     - The case "reset in mode 1"; the four-state reset simulation of the
+       changed netlist (run 038 and run 039).
+   * - 23
+     - The gate loads a leaf of the clock tree that cannot be resized, and
+       the new flop could become the earliest or latest sink.
+     - The gate hangs on the logic branch's leaf of the receiver's beat gate,
+       which had one load.
+     - Flat timing: insertion 2.77 to 3.68 ns slow, skew 0.573 ns, as in
+       1.2.
+   * - 24
+     - Synthesis may have left no single net for the saturation or the
+       counter's top bit.
+     - It had made bits 15 of the counter and of the readout's count
+       sticky, since neither falls while the counter saturates. Both take the
+       mode through spare cells.
+     - The equivalence check, which found both (run 038), and the sign-off's
+       ``equiv`` and ``rtl`` checks on the changed netlist.
+   * - 25
+     - The lengthened chain changes the scan description that test patterns
+       are made from, and the new cells add faults.
+     - The chain report of the change lists chain 19 at 1,203 flops.
+     - Scan shift of all 20 chains; no test patterns are generated in this
+       project, so fault coverage of the new cells was not measured.
+   * - 26
+     - The host cannot read the mode back, and a reset returns it to 0
+       without notice.
+     - The interface tells the host to write register 0 again after every
+       reset.
+     - Interface, Counter mode; the case "reset in mode 1".
+   * - 27
+     - A difference taken across a mode write may include counts lost to
+       saturation under mode 0.
+     - The interface names the first header after the write as the first
+       base.
+     - Interface, Counter mode; the case "mode write in traffic".
+   * - 28
+     - A patch that could only set the mode would pass cases that never write
+       it back to 0.
+     - None needed in the design.
+     - The double drop at 65535 in mode 0 sets mode 1 and then writes mode 0
+       with every other value bit set.

@@ -463,6 +463,13 @@ comments:
      - Meaning
    * - ``level LEVEL``
      - ``rot_tile`` or ``baffin_doa``, once in every patch
+   * - ``base DIGEST``
+     - MD5 of the routed DEF that the patch was written for, once in every
+       patch; the stage refuses any other layout
+   * - ``block NAME DIGEST``
+     - MD5 of the routed DEF of a hardened block that the change keeps; the
+       stage refuses another, and keeps the block's DEF and GDS digests for
+       its sign-off to compare
    * - ``use INST MASTER``
      - the change takes spare cell ``INST``, which must be of cell ``MASTER``
    * - ``net NAME``
@@ -577,6 +584,170 @@ timing on the netlist and parasitics of the change's sign-off run, with the
 other level's from its own release run, into ``build/eco/NAME/flat``. None
 of these targets starts the layout flow: a missing input stops them with the
 name of the target that makes it.
+
+Release 1.3: the counter mode
+-----------------------------
+
+Release 1.3 is the first functional change made in the metal and via layers
+alone. Value bit 16 of configuration register 0 is the counter mode (see the
+interface description, Counter mode): at 0 the dropped-packet counter
+saturates at 65535, at 1 it counts modulo 2^16. The base layers of the top
+are release 1.2's, and the tiles are 1.2's own DEF and GDS.
+
+The change's files sit in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``eco/counter_mode.eco``
+     - the connection patch on the routed 1.2 top
+   * - ``eco/counter_mode/rtl.patch``
+     - the receiver's RTL
+   * - ``eco/counter_mode/model.patch``
+     - the reference model, which takes the mode from a register-0 write
+   * - ``eco/counter_mode/tb.patch``
+     - the testbench's counter-mode cases, selected by ``+counter=N``
+   * - ``eco/counter_mode/plusargs.txt``
+     - the bench's runs, the 1.2 runs with four of them carrying a group of
+       the new cases
+   * - ``eco/counter_mode/test_counter_mode.py``
+     - the model's cases
+   * - ``signoff/eco_counter_mode.toml``
+     - the change's sign-off configuration and targets
+
+The repository's ``rtl/``, ``model/``, ``tb/``, ``tests/cases/``,
+``constraints/`` and the layout stages of both levels stay as in release
+1.2. ``make eco-sources ECO=eco/counter_mode.eco`` applies the patches to
+copies in ``build/eco/src/counter_mode`` and writes a design description
+there that names the patched files, and ``make eco-synth`` synthesizes the
+patched RTL as the top's own synthesis does. The sign-off configuration takes
+both as variables from ``make eco-signoff``.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change takes 16 of the top's 285 spare cells, from groups 02 (beside the
+counter, at 285, 1653 um) and 06 (beside the header decode, at 566, 1672 um).
+The other 13 groups are untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Group
+     - Used
+     - Left
+   * - 02
+     - ``flop_a`` (the mode), ``gate``, ``inv_a``, ``inv_b``, ``nor2_a``,
+       ``nor2_b``, ``nand2_a``, ``nand2_b``, ``aoi21``, ``mux2``, ``xor2``,
+       ``buf_2``
+     - ``flop_b`` (behind the now running gate), ``buf_8``, ties
+   * - 06
+     - ``nor2_a``, ``inv_a``, ``nor2_b``, ``mux2``
+     - ``inv_b``, ``nand2_a``, ``nand2_b``, ``aoi21``, ``xor2``, ``buf_2``,
+       ``buf_8``, ``flop_a``, ``flop_b``, ``gate``, ties
+   * - others
+     - none
+     - all 19 cells of each of the 13 groups
+
+``make eco-spares`` lists the used cells by group from the changed DEF. Note
+that group 02's ``flop_b`` now sits behind a running clock gate, so a later
+change that uses it is clocked with the mode flop, only when register 0 is
+written.
+
+The lengthened chain
+~~~~~~~~~~~~~~~~~~~~
+
+The mode flop (``spare_02_flop_a``) is stitched into the top's chain 19
+between ``u_receiver.dropped[0]`` and ``u_receiver.beat_data[33]``, so chain
+19 has 1,203 flops and the other 19 chains keep their lengths (1,070 in each
+tile chain, 1,202 in chains 16 to 18). Its scan enable is on
+``fanout_scan_enable_0_581_out``. Test patterns made for release 1.2 do not
+fit release 1.3, because chain 19 shifts one bit longer. ``make
+eco-chains`` writes the changed chain report into
+``build/eco/counter_mode/reports/scan_chains.txt``.
+
+How the change was made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We started from the 1.2 netlist, not from a new synthesis, since no tool
+computes a functional patch. The receiver's counter logic in the routed
+netlist has one net for "counter bits 15 to 1 all ones" (``net1662``), which
+feeds both saturation terms. Masking it with the mode takes an inverter and a
+NOR2:
+
+.. code-block:: text
+
+   net counter_saturated_n
+   connect spare_02_inv_a A net1662
+   connect spare_02_inv_a Y counter_saturated_n
+   net counter_saturated
+   connect spare_02_nor2_a A counter_saturated_n
+   connect spare_02_nor2_a B u_receiver.counter_mode
+   connect spare_02_nor2_a Y counter_saturated
+   connect _08994_ A_N counter_saturated
+   connect _09009_ C counter_saturated
+
+The load enable is the receiver's decode of a good one-beat write of register
+0 or 1 (``_01689_``, low when good), with bit 56 to tell register 1 apart, and
+its accept term for a framed first beat (``_01673_``, low when taken): two
+NOR2 and an inverter in group 06. The gate's clock is the logic branch's leaf
+that also clocks the receiver's beat gate, its test enable the receiver's
+``test_mode`` net, and the flop's reset the receiver's reset net ``net5335``.
+
+The first proof of the patched netlist failed. Synthesis had made bit 15 of
+the counter sticky, since it never falls while the counter saturates, and its
+next value was bit 15 or the carry into it. The same held for bit 15 of the
+count that a readout header takes. A small proof of the counter's cone in
+the changed netlist against the RTL, bit by bit, showed bits 0 to 14 equal
+and bit 15 different, and the full equivalence check then named the readout's
+bit. Both bits now take the mode through spare cells: the counter's next bit
+15 is forced low when mode 1 meets a set bit 15 and a carry into it (an
+inverter, an AOI21, a NAND2, a NOR2 and a MUX2), and the readout's bit is
+bit 15 exclusive-or the cut packet's carry in mode 1 (a NAND2, an XOR2 and
+group 06's MUX2). After that the equivalence check passed.
+
+The first timed layout missed the change's hold target by 0.01 ns on the scan
+path out of the mode flop (+0.0245 ns against +0.034 ns). The flop is
+clocked straight from its gate, 0.33 ns ahead of ``beat_data[33]``, which sits
+behind the beat gate's tree. A spare buffer on the scan output brought it
+back to the block's worst hold of 1.2.
+
+The connection patch names the digest of the 1.2 top's routed DEF and of the
+tile's, and ``make eco-base-selftest`` shows the stage refusing another DEF.
+``verify/eco/rerouted_nets.py`` compares the release's DEF with the changed
+one and names every net whose connections or wiring differ. In the counter
+mode's layout those are the 38 nets the stage rerouted and three neighbours
+that the detailed router moved (``u_receiver.g_entry\[1\].data_held\[39\]``,
+``u_receiver.g_entry\[2\].data_held\[39\]`` and
+``u_receiver.g_entry\[2\].data_held\[43\]``), 41 in all, which is what the
+sign-off command's ``frozen`` check counts. The gate's output net
+``spare_02_gclk`` changed only its use, to clock. The same comparison of run
+034's trial names the two nets behind its 12 against 10:
+``_04869_`` and ``clknet_leaf_6_clock_group_52_out``, both moved by the router
+with no change of pins.
+
+Checking a functional change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   make eco ECO=eco/counter_mode.eco               # apply, reroute, GDS
+   make eco-base-selftest ECO=eco/counter_mode.eco # the base check refuses another DEF
+   make eco-signoff ECO=eco/counter_mode.eco       # the whole sign-off of the change
+   make eco-checks ECO=eco/counter_mode.eco        # the project's checks on the changed top
+   make eco-decks ECO=eco/counter_mode.eco         # extra DRC rules, density, stricter antenna
+
+``make eco-checks`` runs equivalence with the patched RTL, scan shift through
+every chain, the four-state reset simulation of the changed netlist, the
+clock-gating share, the spare check, flat timing at both corners, power at
+the three loads and the hand-off views, each into ``build/eco/counter_mode``.
+``make signoff`` runs release 1.2 at both levels and then all of these but
+the decks, and ``make handoff`` writes the top's views from the changed
+layout.
 
 Not run or not checked
 ----------------------

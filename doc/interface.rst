@@ -154,6 +154,11 @@ Configuration registers
      - 3:0
      - 6
      - Every later update scales the factor by 1 - 2^-k; k must lie in 4 to 10
+   * - 0
+     - counter mode (new in 1.3)
+     - 16
+     - 0
+     - 0: the dropped-packet counter stops at 65535; 1: it counts modulo 2^16
    * - 1
      - noise estimate
      - 19:0
@@ -183,7 +188,7 @@ Dropped packets
 ---------------
 
 The block drops a packet through its last beat and adds one to the 16-bit
-dropped-packet counter (which stops at 65535) when:
+dropped-packet counter when:
 
 * its type is not 1, 2 or 3, or its register number is not 0 to 3;
 * a snapshot does not end with its fifth beat, or a one-beat packet does not
@@ -203,9 +208,53 @@ without a second count.
 
 Only configuration writes check the register field, and only snapshots,
 readouts, clears and input-shift writes check the cell field. Value bits above
-a register's field and the reserved bits are ignored. After a reset
+a register's field and the reserved bits are ignored, except bit 16 of
+register 0 from release 1.3 on. After a reset
 the block drops beats until the first beat with ``snapshot_first`` high, and
 counts none of them. Dropped packets change no state but the counter.
+
+Counter mode
+~~~~~~~~~~~~
+
+*New in 1.3.* The counter stops at 65535 in mode 0, as in release 1.2, and
+wraps to 0 after 65535 in mode 1. Bit 16 of a register-0 write selects the
+mode, and the exponent field stays 3:0. Since a register-0 write sets both
+fields, the host writes the k it wants with every change of the mode.
+
+In mode 1 the host takes the drops between two result headers as the
+difference of their counts modulo 2^16. The difference is exact while fewer
+than 65,536 drops fall between the two readout requests. At most two drops are
+counted in one cycle, so a readout at least every 32,768 cycles never loses
+count. Counts from before a change to mode 1 may have stopped at 65535, so the
+first header of a readout requested after the write is the first base for
+differences. The mode cannot be read back, and a reset returns it to 0
+without notice, so the host writes register 0 again after every reset of the
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case (new in 1.3)
+     - Outcome
+   * - A good register-0 write that is taken
+     - k and the mode both load. The mode applies to every drop counted
+       after the write's beat.
+   * - A register-0 write that is dropped (k outside 4 to 10, or not one beat)
+     - Neither changes, and the packet is counted under the old mode.
+   * - A good register-0 write whose header cuts an open packet
+     - The cut packet is counted first, under the old mode.
+   * - Two drops in one cycle (a bad one-beat header that cuts an open packet)
+     - A counter of 65534 gives 65535 (mode 0) or 0 (mode 1). A counter of
+       65535 gives 65535 or 1.
+   * - The first beat after reset
+     - As in 1.2. A good register-0 write there loads, and a discarded beat
+       loads nothing.
+   * - A write of another register with bit 16 set (a noise estimate of 2^16
+       or more)
+     - The mode does not change.
+   * - ``rst_n``
+     - The mode returns to 0 with the counter.
 
 Result packets
 --------------

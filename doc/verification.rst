@@ -54,6 +54,44 @@ waiting result beat never changes, and result packets are 21 beats long.
      - A configuration write offered in the first cycle after reset takes
        effect
 
+Release 1.3 adds the counter-mode cases in a patch of the testbench
+(``eco/counter_mode/tb.patch``), applied to a copy at build time, since the
+testbench file itself stays as released. The sign-off command allows twelve
+runs, so each group of cases runs after one of the 1.2 runs has finished and
+been checked (``+counter=N``), from its own reset, and the 1.2 runs keep
+their cycle counts. Every ordering case reaches a counter of
+65535 by 65,535 one-beat drops after reset (65534 for the double drop) and
+ends with a readout whose whole header is compared, dropped count included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Counter-mode cases
+   * - ``idle +counter=1``
+     - Mode 0 after 65,537 drops reads 65535. Mode 1 after 65,539 drops reads
+       3.
+   * - ``errors +counter=2``
+     - A mode write in traffic applies from the next drop. Register-0 writes
+       with bit 16 set and k of 11 or 3, or two beats long, and writes of
+       registers 1 to 3 with bit 16 set leave mode 0. A mode write that cuts
+       a snapshot counts the cut packet in mode 0.
+   * - ``backpressure +counter=3``
+     - Two drops in one cycle at 65534 and 65535 in both modes (65535, 0,
+       65535 and 1); the mode-0 case first sets mode 1 and writes it back to
+       0 with every other value bit set.
+   * - ``first_after_reset +counter=4``
+     - A mode write as the first beat after reset loads. ``rst_n`` alone in
+       mode 1, with a header offered in the first cycle after reset, returns
+       the mode to 0 (65,536 drops then read 65535).
+
+On the 1.2 RTL the six cases whose count needs mode 1 fail, reporting 65535,
+and the five others pass. Fifteen hand-made mutants of the new RTL lines were
+each caught by at least one case (run 038). The model's counter mode has its
+own tests (``eco/counter_mode/test_counter_mode.py``), and with the model
+patched every 1.2 case file is generated unchanged.
+
 The RTL carries its own assertions: each factor word reaches the engine
 within four edges of its read, every row tag arrives at its frame phase,
 reads and writes never collide, a readout never writes, the feed's tag and
