@@ -757,13 +757,18 @@ Not run or not checked
 - The tiles are black boxes in the top's DRC and LVS, which rely on the
   tile's own sign-off.
 - The sign-off DRC of both levels leaves out the kit's extra rules, as the
-  sign-off command allows for designs of this size. They were run on the GDS
-  files of release 1.2's release run, at the top (tiles and SRAMs as black
-  boxes) and in the tile (run 037), as on release 1.0's (runs 024 and 025).
+  sign-off command allows for designs of this size. They were run on the
+  changed top's GDS of release 1.3 (0 markers, run 040), on the GDS files of
+  release 1.2's release run at the top and in the tile (run 037), and on
+  release 1.0's (runs 024 and 025).
 - A stricter antenna deck, which counts only a diode on a gate's own net,
-  ran on the top GDS of release 1.1 with tiles and SRAMs included (0
-  markers, run 033) and of release 1.0 (run 026); it was not run on 1.2.
-- Density and metal fill were not run.
+  ran on the changed top's GDS of release 1.3 with tiles and SRAMs included
+  (0 markers, run 040), and on those of releases 1.1 (run 033) and 1.0
+  (run 026).
+- The kit's density rules fail on release 1.3 (13 rules, run 040): the
+  layout has no fill, and Activ fill is a base layer, which the metal-only
+  change keeps as released. Fill is left to a later base-layer release or to
+  the chip.
 - The block was not placed in a chip grid: the supply hook-up above is not
   checked by any DRC, and no chip-level timing was run with these models.
 - Equivalence is proven with ``scan_en`` and ``test_mode`` at 0; the scan

@@ -1273,3 +1273,12 @@ Cost
      - 0
      - 0
      - 0
+
+The first functional change, the counter mode of release 1.3, took 16 cells
+of the top's groups 02 and 06: one flop and its group's gate, a buffer on
+the flop's scan output, five inverters and two-input gates for the enable
+and the saturation terms, and eight cells that correct bit 15 of the counter
+and of the readout's count, which synthesis had made sticky. That is more than one group's logic, which shows
+why the groups beside the receiver lie within a few hundred micrometres of
+each other. The other 13 groups are untouched (integration notes, Release
+1.3).

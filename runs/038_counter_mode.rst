@@ -24,7 +24,8 @@ next state of ``u_receiver.dropped[15]`` named as the point that differs:
    Verdict: INCONCLUSIVE (exit 2): no-proof ...
 
 A proof of the counter's cone alone (113 cells cut out of the changed netlist,
-against the RTL's counter written over the same register inputs) found bits 0
+against the RTL's counter written over the same register inputs, a scratch
+proof in the synthesis tool's SAT solver that is not kept in the repository) found bits 0
 to 14 equal in both modes and bit 15 equal only in mode 0. Synthesis had
 written bit 15's next value as bit 15 or the carry into it, since it never
 falls while the counter saturates. The second patch forced it low where

@@ -410,3 +410,33 @@ the adjusted capacity. Area is standard-cell area.
      - 0 / 0
      -
      - checks on 1.2
+   * - 038
+     - top
+     - counter mode, three patches
+     - +0.210
+     - 0
+     - +0.054
+     -
+     - 0
+     - 460,155
+     - counter mode
+   * - 039
+     - both
+     - release 1.3, 0891b3a
+     - +0.863 / +0.210
+     - 0 / 0
+     - +0.022 / +0.054
+     -
+     - 0 / 0
+     - 442,665 / 460,155
+     - release 1.3
+   * - 040
+     - top
+     - extra DRC, density, stricter antenna
+     -
+     -
+     -
+     -
+     - 0, density 13 rules
+     -
+     - decks on 1.3
