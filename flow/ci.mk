@@ -1,12 +1,11 @@
 # Checks run on every landing
 
 .PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-early-top ci-top-floorplan ci-antenna \
-    ci-spares ci-change
+    ci-spares
 
 SIGNOFF_OUT := build/signoff
 
-ci: ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-top-floorplan ci-antenna ci-spares \
-    ci-change
+ci: ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-top-floorplan ci-antenna ci-spares
 
 # reference model and the generated cases
 ci-model:
@@ -41,13 +40,3 @@ ci-antenna: antenna-strict-selftest
 # the tile's spare groups on its placed layout, and the check failing with one left out
 ci-spares:
 	$(MAKE) --no-print-directory rot_tile-spares spares-selftest SPARES_TILE_STAGE=7_detail_place
-
-# release 1.3: the change's patches apply to the release's sources, the model's counter mode, and the changed
-# design with its testbench, whose runs add the counter-mode cases
-CI_CHANGE := eco/counter_mode.eco
-ci-change:
-	$(MAKE) --no-print-directory eco-sources ECO=$(CI_CHANGE)
-	COUNTER_MODE_MODEL=build/eco/src/counter_mode/model $(PYTHON) -m pytest -q -p no:cacheprovider \
-	    eco/counter_mode/test_counter_mode.py
-	signoff run signoff/eco_counter_mode.toml -D design=build/eco/src/counter_mode/design.json \
-	    --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/ci_eco_counter_mode

@@ -290,6 +290,26 @@ eco-base-selftest:
 	@cat $(ECO_DIR)/reports/base_selftest.txt
 	@echo 'eco-base-selftest: the base check refused another DEF, as it must'
 
+# The stage on the current top: a patch is taken on the layout whose digest it names and refused on any other. The
+# check reads a patch header written here for the top's routed DEF, then eco/counter_mode.eco, which names release
+# 1.2's top and must be refused on this one.
+.PHONY: eco-base-selftest-top
+ECO_SELFTEST_DIR := $(ECO_BUILD)/base_selftest
+ECO_SELFTEST_OTHER := eco/counter_mode.eco
+eco-base-selftest-top:
+	@$(call eco_require,$(TOP_BUILD)/6_final.def,baffin_doa-final)
+	@rm -rf $(ECO_SELFTEST_DIR) && mkdir -p $(ECO_SELFTEST_DIR)
+	@printf 'level baffin_doa\nbase %s\n' "$$(md5sum < $(TOP_BUILD)/6_final.def | cut -c1-32)" \
+	    > $(ECO_SELFTEST_DIR)/own.eco
+	@( $(call eco_check_base,$(ECO_SELFTEST_DIR)/own.eco,$(TOP_BUILD)/6_final.def) ) \
+	    > $(ECO_SELFTEST_DIR)/own.txt 2>&1 || { cat $(ECO_SELFTEST_DIR)/own.txt; \
+	    echo 'eco-base-selftest-top: the base check refused the layout that the patch names'; exit 1; }
+	@cat $(ECO_SELFTEST_DIR)/own.txt
+	@if ( $(call eco_check_base,$(ECO_SELFTEST_OTHER),$(TOP_BUILD)/6_final.def) ) > $(ECO_SELFTEST_DIR)/other.txt 2>&1; \
+	then echo 'eco-base-selftest-top: the base check took a patch written for another layout'; exit 1; fi
+	@cat $(ECO_SELFTEST_DIR)/other.txt
+	@echo 'eco-base-selftest-top: the base check took the named layout and refused another, as it must'
+
 # Decks on a changed top's GDS, beside its sign-off: the kit's extra DRC rules and its density rules, each from a
 # copy of the top's configuration with the deck turned on and the change's layout in place, and the stricter antenna
 # deck (flow/signoff.mk). Each takes long on one core and writes a folder of its own.

@@ -13,15 +13,10 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 HANDOFF_VIEWS := baffin_doa.gds baffin_doa.lef baffin_doa.v \
     $(foreach corner,$(HANDOFF_CORNERS),baffin_doa_$(corner).lib baffin_doa_$(corner).spef) $(HANDOFF_SDCS)
 
-# The release's views are those of the changed top of release 1.3, from its layout and its sign-off run.
-# handoff-level writes and checks the views of whichever top HANDOFF_TOP and CHECKS_TOP_SIGNOFF name.
-HANDOFF_RELEASE_TOP := build/eco/counter_mode
-HANDOFF_RELEASE_SIGNOFF := build/signoff/eco_counter_mode
-
+# handoff-level writes and checks the views of whichever top HANDOFF_TOP and CHECKS_TOP_SIGNOFF name; a metal-only
+# change's views come from its own folder that way.
 .PHONY: handoff-level
-handoff:
-	@$(MAKE) --no-print-directory handoff-level HANDOFF_TOP=$(HANDOFF_RELEASE_TOP) \
-	    CHECKS_TOP_SIGNOFF=$(HANDOFF_RELEASE_SIGNOFF)
+handoff: handoff-level
 
 handoff-level: handoff-views handoff-check handoff-sdc-check handoff-sdc-selftest
 

@@ -1,26 +1,23 @@
-# Whole sign-off: both levels of release 1.2 from the checkout to GDS, the
-# sign-off command at each level and the project's checks of the 1.2 netlists,
-# then the change of release 1.3 on the 1.2 top, its own sign-off, and the
-# project's checks and hand-off views on the changed top. Every step runs even
-# when one before it failed, and the target fails if any did.
+# Whole sign-off: every level from the checkout to GDS, the sign-off command
+# at each level, then the project's own checks, the hand-off views and the
+# metal-only change stage's base check on the top. Every step runs even when
+# one before it failed, and the target fails if any did.
 
 .PHONY: signoff
-
-SIGNOFF_CHANGE := eco/counter_mode.eco
 
 SIGNOFF_STEPS := \
     rot_tile-final rot_tile-views rot_tile-pins rot_tile-signoff rot_tile-check \
     baffin_doa-final baffin_doa-pins baffin_doa-check baffin_doa-signoff \
     rot_tile-equivalence baffin_doa-equivalence four-state clock-gating \
     rot_tile-scan-shift baffin_doa-scan-shift rot_tile-spares baffin_doa-spares spares-selftest \
-    eco eco-base-selftest eco-signoff eco-checks
+    flat-timing power-ratios power-split handoff eco-base-selftest-top
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step VERIFY_TILE_STITCHED=12_final VERIFY_TOP_STITCHED=6_final \
-	        ECO=$(SIGNOFF_CHANGE) || failed="$$failed $$step"; \
+	        || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

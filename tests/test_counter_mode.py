@@ -1,7 +1,6 @@
-"""Counter mode of the dropped-packet counter, on the reference model."""
+"""Counter mode of the dropped-packet counter, on the reference model, against release 1.2's model without it."""
 
 import importlib.util
-import os
 import pathlib
 import random
 import shutil
@@ -9,8 +8,9 @@ import subprocess
 
 import pytest
 
-HERE = pathlib.Path(__file__).resolve().parent
-ROOT = HERE.parent.parent
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+# The patch that added the mode to release 1.2's model, for release 1.3 (kept with release 1.3's change)
+MODEL_PATCH = ROOT / "eco" / "counter_mode" / "model.patch"
 COUNTER_FULL = 0xFFFF
 RESET = "reset"
 
@@ -24,24 +24,17 @@ def load(name, path):
 
 # Models
 # The model reads the engine size from ../rtl/baffin_pkg.sv beside its own
-# file, so we copy each model into a scratch tree that has that folder.
+# file, so each model is copied into a scratch tree that has that folder. The
+# 1.2 model, without the mode, is the project's model with the patch taken out.
 @pytest.fixture(scope="session")
 def trees(tmp_path_factory):
-    folder = os.environ.get("COUNTER_MODE_MODEL")
-    if not folder:
-        pytest.fail("COUNTER_MODE_MODEL must name the folder of the patched baffin_model.py")
-    source = pathlib.Path(folder).resolve() / "baffin_model.py"
-    rtl = source.parent.parent / "rtl"
-    if not (rtl / "baffin_pkg.sv").exists():
-        rtl = ROOT / "rtl"
+    source = ROOT / "model" / "baffin_model.py"
     base = tmp_path_factory.mktemp("models")
     for name in ("patched", "release"):
         (base / name / "model").mkdir(parents=True)
-        (base / name / "rtl").symlink_to(rtl)
+        (base / name / "rtl").symlink_to(ROOT / "rtl")
         shutil.copy(source, base / name / "model" / "baffin_model.py")
-
-    # The release model is the patched one with this folder's patch taken out
-    subprocess.run(["patch", "-R", "-s", "-p1", "-d", str(base / "release"), "-i", str(HERE / "model.patch")],
+    subprocess.run(["patch", "-R", "-s", "-p1", "-d", str(base / "release"), "-i", str(MODEL_PATCH)],
                    check=True)
     return base
 
