@@ -77,6 +77,24 @@ foreach memory [$block getInsts] {
 }
 
 # Repair
+# Global placement's repair can leave a buffer tree on the scan enable's port net, and buffer_ports then gives the
+# port no buffer of its own for the tree below. The tree comes out level by level first.
+set removed 0
+while 1 {
+  set split_buffers {}
+  foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      lappend split_buffers [$inst getName]
+    }
+  }
+  if {![llength $split_buffers]} {
+    break
+  }
+  remove_buffers {*}$split_buffers
+  incr removed [llength $split_buffers]
+}
+puts "place: $removed buffers on scan_en taken out"
 # Every switching port gets a buffer of its own. The clock port is left to the trunk.
 buffer_ports
 source flow/common/fanout_tree.tcl
