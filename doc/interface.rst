@@ -22,7 +22,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Compute clock, 117.6 MHz (8.5 ns); 25 MHz in scan shift
+     - Compute clock, 117.6 MHz (8.5 ns) in releases 1.2 and 1.3, 125 MHz
+       (8.0 ns) in release 2.0; 25 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -155,7 +156,7 @@ Configuration registers
      - 6
      - Every later update scales the factor by 1 - 2^-k; k must lie in 4 to 10
    * - 0
-     - counter mode (new in 1.3)
+     - counter mode
      - 16
      - 0
      - 0: the dropped-packet counter stops at 65535; 1: it counts modulo 2^16
@@ -209,33 +210,24 @@ without a second count.
 Only configuration writes check the register field, and only snapshots,
 readouts, clears and input-shift writes check the cell field. Value bits above
 a register's field and the reserved bits are ignored, except bit 16 of
-register 0 from release 1.3 on. After a reset
-the block drops beats until the first beat with ``snapshot_first`` high, and
-counts none of them. Dropped packets change no state but the counter.
+register 0, which selects the counter mode. After a reset the block drops
+beats until the first beat with ``snapshot_first`` high, and counts none of
+them. Dropped packets change no state but the counter.
 
 Counter mode
 ~~~~~~~~~~~~
 
-*New in 1.3.* The counter stops at 65535 in mode 0, as in release 1.2, and
-wraps to 0 after 65535 in mode 1. Bit 16 of a register-0 write selects the
-mode, and the exponent field stays 3:0. Since a register-0 write sets both
-fields, the host writes the k it wants with every change of the mode.
-
-In mode 1 the host takes the drops between two result headers as the
-difference of their counts modulo 2^16. The difference is exact while fewer
-than 65,536 drops fall between the two readout requests. At most two drops are
-counted in one cycle, so a readout at least every 32,768 cycles never loses
-count. Counts from before a change to mode 1 may have stopped at 65535, so the
-first header of a readout requested after the write is the first base for
-differences. The mode cannot be read back, and a reset returns it to 0
-without notice, so the host writes register 0 again after every reset of the
-block.
+The counter stops at 65535 in mode 0, the mode after reset, and wraps to 0
+after 65535 in mode 1. Bit 16 of a register-0 write selects the mode, and the
+exponent field stays 3:0. Since a register-0 write sets both fields, the host
+writes the k it wants with every change of the mode. The mode first appeared
+in release 1.3.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - Case (new in 1.3)
+   * - Case
      - Outcome
    * - A good register-0 write that is taken
      - k and the mode both load. The mode applies to every drop counted
@@ -248,13 +240,59 @@ block.
      - A counter of 65534 gives 65535 (mode 0) or 0 (mode 1). A counter of
        65535 gives 65535 or 1.
    * - The first beat after reset
-     - As in 1.2. A good register-0 write there loads, and a discarded beat
-       loads nothing.
+     - A good register-0 write there loads, and a beat dropped before the
+       first header loads nothing.
    * - A write of another register with bit 16 set (a noise estimate of 2^16
        or more)
      - The mode does not change.
    * - ``rst_n``
      - The mode returns to 0 with the counter.
+
+In mode 1 the host takes the drops between two result headers as the
+difference of their counts modulo 2^16. The difference is exact while fewer
+than 65,536 drops fall between the two headers, that is, drops that the
+second header counts and the first does not.
+
+The readout interval that keeps it exact follows from the beats that the port
+takes. Every dropped packet, cut or not, holds at least its own first beat,
+and no beat belongs to two packets, so each counted drop holds a taken beat
+of its own. Now let the two requests' beats be taken n cycles apart. The first
+request is a header, so it cuts any packet that is still open when it arrives,
+and that drop is already in the first header. Every drop that the second
+header adds therefore belongs to a packet that started after the first
+request's beat, including a packet that the second request cuts, whose drop
+is in its own header. The request beats themselves are taken but are not
+drops. At one beat a cycle at most, n - 1 beats and so at most n - 1 drops
+fall between the two headers, and the difference is exact for n - 1 below
+65,536. The host must therefore request a readout at most 65,536 cycles after
+the previous one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Grade
+     - Clock period
+     - Longest readout interval
+   * - 117.6 MHz, releases 1.2 and 1.3
+     - 8.5 ns
+     - 65,536 cycles, 557 us
+   * - 125 MHz, release 2.0
+     - 8.0 ns
+     - 65,536 cycles, 524 us
+
+The bound is tight. With requests 65,537 cycles apart, 65,536 one-beat drops
+can fall between them, and the difference reads 0. Cycles in which the port
+takes no beat (the host idle, or ``snapshot_ready`` low) cannot add a drop,
+so a request that waits for ``snapshot_ready`` loses nothing by the wait. A
+host that counts the beats it sends may instead keep fewer than 65,536 taken
+beats between two requests.
+
+Counts from before a change to mode 1 may have stopped at 65535, so the first
+header of a readout requested after the write is the first base for
+differences. The mode cannot be read back, and a reset returns it to 0
+without notice, so the host writes register 0 again after every reset of the
+block.
 
 Result packets
 --------------

@@ -407,12 +407,19 @@ standard-cell power. The gates are ``sg13g2_slgcp_1`` behind the
 from a register through at most two gates, because the gate's own clock
 insertion comes off its setup time.
 
-The receiver's port registers are the one gate whose enable comes from a
-port. The gate opens on ``snapshot_valid`` and ``snapshot_ready`` together,
-so the registers load only an accepted beat and stay still while the host
-drives changing data on an idle port. ``snapshot_valid`` arrives 3.4 ns after
-the mean clock arrival, and the gate sees the clock about 1 ns before the
-registers do, which still leaves its setup check with several ns of slack.
+Two of the receiver's gates are outside that rule. The port registers' gate
+is the one whose enable comes from a port. It opens on ``snapshot_valid`` and
+``snapshot_ready`` together, so the registers load only an accepted beat and
+stay still while the host drives changing data on an idle port.
+``snapshot_valid`` arrives 3.4 ns after the mean clock arrival, and the gate
+sees the clock about 1 ns before the registers do, which still leaves its
+setup check with several ns of slack.
+
+The counter-mode flop sits alone behind a gate of its own (``u_mode_gate``),
+which opens only for a good register-0 write. Its enable is decoded from the
+beat registers through the header checks (type, register, length and
+exponent range), so it passes more than two gates. Its path is timed against
+the gate's setup like any other path.
 
 Sizing
 ------
@@ -1274,11 +1281,18 @@ Cost
      - 0
      - 0
 
-The first functional change, the counter mode of release 1.3, took 16 cells
-of the top's groups 02 and 06: one flop and its group's gate, a buffer on
-the flop's scan output, five inverters and two-input gates for the enable
-and the saturation terms, and eight cells that correct bit 15 of the counter
-and of the readout's count, which synthesis had made sticky. That is more than one group's logic, which shows
-why the groups beside the receiver lie within a few hundred micrometres of
-each other. The other 13 groups are untouched (integration notes, Release
-1.3).
+Release 1.3 used the spares once, for the counter mode (value bit 16 of
+configuration register 0, see the Baffin-DOA interface, Counter mode), made as
+a metal-only change of release 1.2's top. It took 16 cells of the top's
+groups 02 and 06: one flop and its group's gate, a buffer on the flop's scan
+output, five inverters and two-input gates for the enable and the saturation
+terms, and eight cells that correct bit 15 of the counter and of the
+readout's count, which synthesis had made sticky. That is more than one
+group's logic, which shows why the groups beside the receiver lie within a
+few hundred micrometres of each other. The other 13 groups were left
+untouched (integration notes, Release 1.3).
+
+From release 2.0 the counter mode is ordinary RTL in the receiver
+(``u_receiver``), with its flop behind its own clock gate (``u_mode_gate``),
+and it is synthesized, placed and tested with the rest of the top. The spare
+groups of both levels are placed unused again.

@@ -54,14 +54,13 @@ waiting result beat never changes, and result packets are 21 beats long.
      - A configuration write offered in the first cycle after reset takes
        effect
 
-Release 1.3 adds the counter-mode cases in a patch of the testbench
-(``eco/counter_mode/tb.patch``), applied to a copy at build time, since the
-testbench file itself stays as released. The sign-off command allows twelve
-runs, so each group of cases runs after one of the 1.2 runs has finished and
-been checked (``+counter=N``), from its own reset, and the 1.2 runs keep
-their cycle counts. Every ordering case reaches a counter of
-65535 by 65,535 one-beat drops after reset (65534 for the double drop) and
-ends with a readout whose whole header is compared, dropped count included.
+Four of the twelve runs also carry the counter-mode cases (``+counter=1`` to
+``+counter=4``). The sign-off command allows twelve runs, so each group of
+cases starts from its own reset once its run's other cases have finished and
+been checked, and those cases keep release 1.2's cycle counts. Every ordering
+case reaches a counter of 65535 by 65,535 one-beat drops after reset (65534
+for the double drop) and ends with a readout whose whole header is compared,
+dropped count included.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +85,19 @@ ends with a readout whose whole header is compared, dropped count included.
        mode 1, with a header offered in the first cycle after reset, returns
        the mode to 0 (65,536 drops then read 65535).
 
-On the 1.2 RTL the six cases whose count needs mode 1 fail, reporting 65535,
-and the five others pass. Fifteen hand-made mutants of the new RTL lines were
-each caught by at least one case (run 038). The model's counter mode has its
-own tests (``eco/counter_mode/test_counter_mode.py``), and with the model
-patched every 1.2 case file is generated unchanged.
+On release 1.2's RTL, which has no counter mode, the six cases whose count
+needs mode 1 fail, reporting 65535, and the five others pass. Fifteen
+hand-made mutants of the mode's RTL lines were each caught by at least one
+case (run 038).
+
+The model's counter mode has its own tests (``tests/test_counter_mode.py``).
+They run the same eleven cases on the model and compare it with release
+1.2's model, which the tests build by taking release 1.3's patch of the model
+(``eco/counter_mode/model.patch``) out of it. The six cases that need mode 1
+must give other counts on release 1.2's model, and in mode 0 both models must
+give the same results and the same count on random streams and on two of the
+generated case files. With the mode in the model, every case file is
+generated as in release 1.2.
 
 The RTL carries its own assertions: each factor word reaches the engine
 within four edges of its read, every row tag arrives at its frame phase,
