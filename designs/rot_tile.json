@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.5,
-      "target_ns": 8.5
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "reset": {

@@ -81,7 +81,7 @@ $(POWER_BUILD)/%/window.saif: $(POWER_BUILD)/%.run $(POWER_BUILD)/obj/power_sim 
 	@echo 'power: $* run (+test=$(POWER_TEST.$*)), cycles $(word 1,$(POWER_WINDOW.$*)) to $(word 2,$(POWER_WINDOW.$*))'
 	@rm -rf $(POWER_BUILD)/$*
 	@mkdir -p $(POWER_BUILD)/$*
-	@$(POWER_BUILD)/obj/power_sim +test=$(POWER_TEST.$*) +period_ns=8.5 $(power_harness_plusargs) \
+	@$(POWER_BUILD)/obj/power_sim +test=$(POWER_TEST.$*) +period_ns=8.0 $(power_harness_plusargs) \
 	    +window_start=$(word 1,$(POWER_WINDOW.$*)) +window_end=$(word 2,$(POWER_WINDOW.$*)) \
 	    +saif_prefix=$(POWER_BUILD)/$*/activity > $(POWER_BUILD)/$*/run.log 2>&1 \
 	    || { tail -20 $(POWER_BUILD)/$*/run.log; exit 1; }

@@ -86,6 +86,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Release 2.0 is the 125 MHz grade. The limits allow up to 8.5 ns, so the
+# grade's own period is held here.
+[[goal]]
+figure = "period_ns"
+max = 8.0
+
 # Outline of release 1.2, from the synthesized cells, the spare cells and the
 # tiles at 52% (release 1.1 without spares was 3900.96 x 1950.48 um); the
 # locked die area bounds it

@@ -55,16 +55,16 @@ sdc = ["constraints/rot_tile/shift.sdc"]
 [[timing.port]]
 name = "eastward_*"
 modes = ["func"]
-input_ns = [-0.3, 4.25]
-output_ns = [0.3, 6.8]
+input_ns = [-0.3, 4.0]
+output_ns = [0.3, 6.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "westward_*"
 modes = ["func"]
-input_ns = [-0.3, 4.25]
-output_ns = [0.3, 6.8]
+input_ns = [-0.3, 4.0]
+output_ns = [0.3, 6.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -79,19 +79,19 @@ load_ff = 20
 [[timing.port]]
 name = "factor_readout"
 modes = ["func"]
-output_ns = [0.3, 6.8]
+output_ns = [0.3, 6.3]
 load_ff = 20
 
 [[timing.port]]
 name = "factor_slot*"
 modes = ["func"]
-output_ns = [0.3, 6.8]
+output_ns = [0.3, 6.3]
 load_ff = 20
 
 [[timing.port]]
 name = "factor_word*"
 modes = ["func"]
-output_ns = [0.3, 6.8]
+output_ns = [0.3, 6.3]
 load_ff = 20
 
 [[timing.port]]
@@ -117,8 +117,8 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.3, 4.25]
-output_ns = [0.3, 4.25]
+input_ns = [-0.3, 4.0]
+output_ns = [0.3, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -136,6 +136,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Release 2.0 is the 125 MHz grade. The limits allow up to 8.5 ns, so the
+# grade's own period is held here.
+[[goal]]
+figure = "period_ns"
+max = 8.0
 
 # Outline of release 1.2, from the tile's netlist and its spare cells at 58%
 # (release 1.1 without spares was 876.96 um high); the locked die area bounds

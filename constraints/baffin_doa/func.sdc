@@ -1,7 +1,7 @@
 # baffin_doa, functional mode
 
 # Clock
-create_clock -name clk -period 8.5 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -56,10 +56,11 @@ set_output_delay {*}$outside -max 4.25 $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
 
 # Reset
-# rst_n asserts asynchronously and reaches only the two-stage synchronizer. It keeps the budget of the other ports,
-# and its path is bounded to one period with no clock latency, as for any asynchronous input.
+# rst_n asserts asynchronously and reaches only the two-stage synchronizer. It keeps the 4.25 ns budget of the other
+# ports, and its path is bounded to one period of 8.0 ns with no clock latency, as for any asynchronous input: a
+# release then reaches both synchronizer stages within the cycle it was launched in, as at 8.5 ns.
 set_input_delay {*}$outside -max 4.25 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer retimes the release, so a hold or removal check against the pin means nothing.
 set_false_path -hold -from [get_ports rst_n]

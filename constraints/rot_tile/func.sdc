@@ -1,6 +1,6 @@
 # Rotation tile, functional mode
 
-set period 8.5
+set period 8.0
 
 # clk
 create_clock -name clk -period $period [get_ports clk]

@@ -5,7 +5,7 @@ load_stage 3_scan
 set_thread_count $place_threads
 
 # Reset synchronizer
-# rst_n reaches the synchronizer and its scan bypass within an 8.5 ns bound from the port, which counts from the
+# rst_n reaches the synchronizer and its scan bypass within a one-period bound from the port, which counts from the
 # registers' mean clock arrival. Placement left the synchronizer 650 um from the port and the bypass 950 um, and flat
 # timing then missed the bound by 0.013 ns. Both move next to the port. Their release into the rest of the design
 # keeps over 2 ns of recovery slack.
