@@ -264,3 +264,138 @@ of the change and run 039 the release run.
      - None needed in the design.
      - The double drop at 65535 in mode 0 sets mode 1 and then writes mode 0
        with every other value bit set.
+
+Release 2.0: the 125 MHz grade
+------------------------------
+
+Release 2.0 implements release 1.3's function again at both levels at
+8.0 ns (125 MHz), in release 1.2's outline, with the counter mode now in the
+RTL of the receiver. Rows 29 to 39 come from a reading of the 2.0 plan before
+either level was built again, so the last column names the check or run that
+covers each row, and no result of 2.0 is given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - Described as "the change's twelve", the runs could be read as the
+       counter-mode cases alone. No run would then send a snapshot, print
+       ``cycles_per_update`` or give the power check its activity, and most
+       of the tile's mutants would survive.
+     - high
+     - The twelve runs are release 1.2's, and four of them also run the
+       counter-mode cases (``+counter=1`` to ``+counter=4``).
+     - The sign-off bench on the 2.0 RTL, which must list all twelve runs and
+       print ``cycles_per_update`` 10; the mutant runs, at least 24 of 30 in
+       the tile and 25 of 30 at the top.
+   * - 30
+     - Synthesized again at 8.0 ns with upsizing, the tile would no longer
+       fit its 790.08 x 884.52 um outline at 58%. A netlist 3% or 5% larger
+       sits at 59.7% or 60.9%.
+     - medium
+     - The tile needs no extra speed (+0.363 ns of setup slack at 8.0 ns
+       before any work), so it stays at 58%. Upsizing goes into the top,
+       which started at 52%.
+     - The floorplan check, which must report the 2.0 tile at 58% in the 1.2
+       outline.
+   * - 31
+     - The locked period is the longest allowed (8.5 ns), and the top sees
+       the tile only as a timing abstract, so a level left at 8.5 ns would
+       get the same verdict as one closed at 8.0 ns.
+     - medium
+     - Each level's sign-off configuration carries a goal of ``period_ns``
+       at most 8.0, and flat timing runs at 8.0 ns.
+     - The goal in both levels' sign-off reports; the period in the flat
+       timing report.
+   * - 32
+     - A register stage added to close a path brings new mutation sites. A
+       mutant that survives there would need a better test, while the locked
+       test files may not change.
+     - medium
+     - Locked test files never change. A test may be added only as a new case
+       file and a new run, and only for a mutant that survives in new logic.
+     - The mutant runs on the 2.0 RTL; any added case is named in their run
+       record.
+   * - 33
+     - The interface gave the readout interval for an exact count as 32,768
+       cycles, from a bound of two drops a cycle. That is 278 us at 8.5 ns
+       but 262 us at 8.0 ns, so a host timer set in microseconds for release
+       1.3 would overrun it on 2.0, and the bound is loose, since every drop
+       holds at least one taken beat.
+     - low
+     - The interface derives the interval from the bound on drops per taken
+       beat (65,536 cycles between two request beats) and gives it in
+       microseconds for each grade: 557 us at 8.5 ns and 524 us at 8.0 ns.
+     - Interface, Counter mode.
+   * - 34
+     - Port budgets scaled with the period, as the tile's crossing budgets
+       are, would shrink the time left to the SoC's neighbours, whose delays
+       do not change with our clock.
+     - medium
+     - The port budgets stay in ns, counted from the mean clock arrival:
+       3.4 ns on the snapshot port and 4.25 ns on the result port and every
+       other functional port. The block's own share of each port path falls
+       by 0.5 ns.
+     - The top's functional constraints, compared with release 1.3's port
+       budgets; the port paths in the top's sign-off report at 8.0 ns.
+   * - 35
+     - The SoC's floorplan was made with release 1.2's top. A top placed and
+       routed again could move a pin, change its layer, or move a supply
+       strap or an SRAM, and still pass every check of its own.
+     - high
+     - The 2.0 top keeps release 1.2's outline (3916.08 x 1958.04 um), port
+       positions, supply straps and SRAM placement.
+     - The comparison of the 2.0 top's abstract (outline, pin names, layers
+       and positions) with release 1.3's, which must be seen to fail on a
+       moved pin.
+   * - 36
+     - The same energy per update costs 8.5/8.0 times the power at
+       125 MHz, so release 1.3's figures cannot serve as the grade's limits,
+       and a power check left at 8.5 ns would report 117.6 MHz figures and
+       pass.
+     - medium
+     - The limits are release 1.3's power (138.318, 43.024 and 6.782 mW,
+       run 039) times 8.5/8.0, which is 147.0, 45.7 and 7.21 mW, with up to
+       3% more energy per update: 151.4, 47.1 and 7.42 mW at full load,
+       quarter load and idle. The power runs are simulated at 8.0 ns.
+     - The power check of the release run, with the simulated period in its
+       report.
+   * - 37
+     - The bench has twelve runs at most, and all twelve are in use, so a
+       case file added for a survivor (row 32) has no run of its own. Every
+       added case also counts against the 40 s that all runs may take
+       together (26.0 s in run 039).
+     - medium
+     - The new run of an added case file is a group of cases behind one of
+       the twelve runs, started from its own reset after that run's other
+       cases have been checked, as the counter-mode cases are.
+     - The sign-off bench's list of runs and its total simulation time in
+       the run record of any added case.
+   * - 38
+     - Release 1.3's connection patch was written for release 1.2's routed
+       top. Applied to a 2.0 top, whose RTL already holds the mode, it would
+       wire a second mode flop from spare cells or cut nets that no longer
+       exist.
+     - medium
+     - A patch names the digest of the routed layout it was written for, and
+       the change stage refuses any other. Release 1.3 is built only from its
+       tag (v1.3), and the 2.0 sign-off applies no patch.
+     - The change stage's base check on the 2.0 top, which must take a patch
+       written for that layout and refuse release 1.3's.
+   * - 39
+     - The mode flop's gate (``u_mode_gate``) takes its enable through the
+       whole header decode, against the rule of at most two gates between a
+       register and a clock gate's enable, and at 8.0 ns that path loses
+       0.5 ns like every other.
+     - medium
+     - The specification names the mode gate as outside the two-gate rule,
+       and its enable is timed against the gate's setup at 8.0 ns like any
+       other path.
+     - The setup check at ``u_receiver.u_mode_gate`` in the top's sign-off at
+       the slow corner.
