@@ -399,3 +399,13 @@ covers each row, and no result of 2.0 is given here.
        other path.
      - The setup check at ``u_receiver.u_mode_gate`` in the top's sign-off at
        the slow corner.
+   * - 40
+     - The mode flop's gate opened only for a mode write (row 22), so a
+       simulation that starts in reset with no falling edge of ``rst_n`` left
+       the mode at its start value, unlike the receiver's other gated flops.
+     - low
+     - Now that the mode is ordinary RTL, its gate's enable takes the
+       receiver's reset term as the other gates do (``mode_load |
+       resetting``), so the reset also acts at clock edges.
+     - The twelve runs and the lock check on the RTL; the four-state reset
+       simulation and equivalence on the 2.0 top's netlist.

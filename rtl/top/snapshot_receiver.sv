@@ -216,7 +216,7 @@ module snapshot_receiver
 
   clock_gate u_mode_gate (
     .clk      (clk),
-    .enable   (mode_load),
+    .enable   (mode_load | resetting),
     .test_mode(test_mode),
     .gated_clk(mode_clk)
   );
