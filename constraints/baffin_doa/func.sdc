@@ -57,10 +57,12 @@ set_output_delay {*}$outside -min 0.0 $test_outputs
 
 # Reset
 # rst_n asserts asynchronously and reaches only the two-stage synchronizer. It keeps the 4.25 ns budget of the other
-# ports, and its path is bounded to one period of 8.0 ns with no clock latency, as for any asynchronous input: a
-# release then reaches both synchronizer stages within the cycle it was launched in, as at 8.5 ns.
+# ports, and its path is bounded with no clock latency, as for any asynchronous input. The bound counts from the
+# registers' mean clock arrival (about 3.5 ns at the slow corner) and must also hold the removal delay cell ahead of
+# the synchronizer (0.27 ns) and its recovery time (0.23 ns), so it takes about 8.3 ns however short the wire is. None of
+# these follows our clock, since the synchronizer retimes the release, so the bound stays at release 1.0's 8.5 ns.
 set_input_delay {*}$outside -max 4.25 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer retimes the release, so a hold or removal check against the pin means nothing.
 set_false_path -hold -from [get_ports rst_n]
