@@ -1,6 +1,7 @@
 # Views of the top for integration
 
-.PHONY: handoff handoff-views handoff-check handoff-sdc-check handoff-sdc-selftest handoff-sdc-compare
+.PHONY: handoff handoff-views handoff-check handoff-sdc-check handoff-sdc-selftest handoff-sdc-compare \
+    handoff-abstract-compare
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_BUILD ?= $(HANDOFF_DIR)/check
@@ -18,7 +19,7 @@ HANDOFF_VIEWS := baffin_doa.gds baffin_doa.lef baffin_doa.v \
 .PHONY: handoff-level
 handoff: handoff-level
 
-handoff-level: handoff-views handoff-check handoff-sdc-check handoff-sdc-selftest
+handoff-level: handoff-views handoff-check handoff-sdc-check handoff-sdc-selftest handoff-abstract-compare
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@for view in $(HANDOFF_VIEWS); do \
@@ -70,6 +71,14 @@ $(HANDOFF_DIR)/baffin_doa.lef: $(HANDOFF_DIR)/baffin_doa_written.lef flow/common
 	$(PYTHON) flow/common/abstract_lanes.py $< $@.new --margin $(ABSTRACT_LANE_MARGIN)
 	$(PYTHON) verify/abstract/check_abstract.py --tech $(TOP_TECH_LEF) $@.new
 	mv $@.new $@
+
+# The abstract against release 1.3's outline and pins, which the SoC's floorplan was made with. A new reference is
+# written with compare_abstract.py --write only when the SoC takes a new floorplan.
+HANDOFF_ABSTRACT_REFERENCE := verify/abstract/baffin_doa_release_1_3.pins
+
+handoff-abstract-compare: $(HANDOFF_DIR)/baffin_doa.lef $(HANDOFF_ABSTRACT_REFERENCE) \
+        verify/abstract/compare_abstract.py
+	$(PYTHON) verify/abstract/compare_abstract.py $(HANDOFF_ABSTRACT_REFERENCE) $(HANDOFF_DIR)/baffin_doa.lef
 
 $(HANDOFF_DIR)/baffin_doa.gds: $(HANDOFF_TOP)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
