@@ -6,9 +6,11 @@ cells it keeps the upper-triangular square root R (8 x 8, real diagonal) of each
 cell's exponentially weighted spatial covariance, and updates it with every
 8-channel complex snapshot by a QR rank-one update built from complex Givens
 rotations. The host reads a cell's factor and a source count back on demand.
-The block runs at 117.6 MHz (8.5 ns) on IHP SG13G2 and takes one snapshot every
-10 cycles. The port-level behaviour is in the Baffin-DOA interface; this page
-fixes the arithmetic, the units, the schedule and the physical plan.
+In release 2.0 the block runs at 125 MHz (8.0 ns) on IHP SG13G2 and takes one
+snapshot every 10 cycles. It has the function of release 1.3, and releases 1.2
+and 1.3 are the 117.6 MHz (8.5 ns) grade. The port-level behaviour is in the
+Baffin-DOA interface; this page fixes the arithmetic, the units, the schedule
+and the physical plan.
 
 Structure
 ---------
@@ -29,7 +31,8 @@ its 256x64 buffer, the source-count unit and the result port.
    * - Name
      - Meaning
    * - ``clk``
-     - The only clock; 8.5 ns in mode ``func``, 40 ns in mode ``shift``
+     - The only clock; 8.0 ns in mode ``func`` (8.5 ns in releases 1.2 and
+       1.3), 40 ns in mode ``shift``
    * - ``rst_n``
      - Reset, active low; the top synchronizes its release and drives the
        tiles' ``rst_n`` pins with the synchronized reset
@@ -558,31 +561,116 @@ and diodes stand only beside the tile nets long enough to need one.
 Tile port budgets
 -----------------
 
-Every crossing between tiles is registered on both sides, so a tile spends only
-clock-to-output and one buffer at the launching end, and the pin-to-register
-wire and setup at the capturing end. Each tile keeps 1.7 ns at its own end and
-the top's channel gets 5.1 ns: input and output delays of 6.8 ns at the
-tile. An input may change 0.3 ns before the mean clock arrival, which covers
-the clock skew between two tiles, so the receiving tile pads its own hold for
-that and an output only has to stay steady until 0.3 ns after the mean clock
-arrival.
+The tile is closed against these budgets outside its pins, counted from the
+mean clock arrival at its registers, with the functional clock at 8.0 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 10 10 32
+
+   * - Ports
+     - Dir
+     - Max (ns)
+     - Min (ns)
+     - Set by
+   * - ``eastward_in_*``, ``westward_in_*``
+     - in
+     - 4.0
+     - -0.3
+     - Half the period
+   * - ``eastward_out_*``, ``westward_out_*``
+     - out
+     - 6.3
+     - 0.3
+     - The period less 1.7 ns
+   * - ``factor_readout``, ``factor_slot``, ``factor_word``
+     - out
+     - 6.3
+     - 0.3
+     - The period less 1.7 ns
+   * - ``factor_request``, ``factor_write``, ``factor_address``,
+       ``factor_write_data``
+     - out
+     - 2.0
+     - -0.3
+     - The factor memory
+   * - ``factor_read_data``
+     - in
+     - 2.0
+     - -0.3
+     - The capture register at the memory
+   * - ``rst_n``
+     - in
+     - 3.4
+     - -0.3
+     - The wire along the four tiles
+   * - ``tile_index``
+     - in
+     - 0.5
+     - 0.0
+     - Tied at the top
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 4.0
+     - -0.3
+     - Half the period
+   * - ``scan_out``
+     - out
+     - 4.0
+     - 0.3
+     - Half the period
+   * - Every input in ``shift``
+     - in
+     - 10.0
+     - -0.3
+     - A quarter of the 40 ns period
+   * - Every output in ``shift``
+     - out
+     - 10.0
+     - 0.3
+     - A quarter of the 40 ns period
+
+Every crossing between tiles is registered on both sides, so the launching
+tile spends only clock-to-output and one buffer before its pin, and the
+capturing tile only the wire from its pin to the register and the register's
+setup. The launching tile keeps 1.7 ns from its clock to the pin, which is an
+output delay of 8.0 - 1.7 = 6.3 ns. The capturing tile needs more, because it
+must also pad its own hold. An input may change 0.3 ns before the mean clock
+arrival, which covers the clock skew between two tiles, and a delay cell that
+holds that at the fast corner is about 2.6 times slower at the slow one. The
+capturing tile therefore gets half the period after its pin, an input delay of
+4.0 ns. The channel between two tiles is under 40 um and has the remaining
+8.0 - 1.7 - 4.0 = 2.3 ns (2.55 ns at 8.5 ns). Because the capturing end pads
+the hold, the launching end's output delay has a minimum of 0.3 ns, which lets
+an output change as early as 0.3 ns before the mean clock arrival. The readout
+fields go to the registers of the top's collector and are budgeted like
+crossings.
 
 A factor access reaches the memory at the edge that ends its cycle. The
 memory's clock leads the tile's registers by up to 0.3 ns, its setup at the
 slow corner is at most 0.6 ns for ``A_MEN`` and ``A_WEN`` (address and data
 have negative setup), and the top gates the select once on the way. With
-0.8 ns for the wire and margin, the ``factor_*`` outputs get an output delay of
-2.0 ns, which leaves the tile 6.25 ns from its clock to the pin. The memory's
-hold (0.41 ns at the fast corner, up to 1.05 ns at the slow one) less the lead
-is padded by the top in the feed band, where the memory's own tables are
-known. The read word comes from the capture register at the memory: about
-0.6 ns of clock-to-output, 0.9 ns of wire and buffering and 0.5 ns of margin
-give an input delay of 2.0 ns. The readout fields go to the collector's
-registers and are budgeted like crossings.
+0.8 ns for the wire and margin, the access outputs get an output delay of
+2.0 ns. None of these terms follows our clock, so the budget stays at 2.0 ns
+at 8.0 ns. After the 0.25 ns of setup uncertainty it leaves the tile
+8.0 - 0.25 - 2.0 = 5.75 ns from its clock to the pin (6.25 ns at 8.5 ns). The
+tile holds these outputs until 0.3 ns after the mean clock arrival. The
+memory's hold (0.41 ns at the fast corner, up to 1.05 ns at the slow one) less
+the lead is padded by the top in the feed band, where the memory's own tables
+are known.
+The read word comes from the capture register at the memory. About 0.6 ns of
+clock-to-output, 0.9 ns of wire and buffering and 0.5 ns of margin give an
+input delay of 2.0 ns, which also stays in ns and leaves the tile 5.75 ns after
+its pin.
 
 The synchronized ``rst_n`` runs along all four tiles, so it gets 3.4 ns
-outside. ``tile_index`` is tied at the top and gets 0.5 ns. In scan shift every
-port gets a quarter of the 40 ns period.
+outside. ``tile_index`` is tied at the top and gets 0.5 ns. The scan ports are
+idle in functional mode and get half the period, and in scan shift every port
+gets a quarter of the 40 ns period.
+
+From 8.5 to 8.0 ns the budgets that are fractions of the period (crossings,
+readout fields and scan ports) followed the clock, while those set by the
+memory and by wires stayed in ns.
 
 Corners
 -------
@@ -661,7 +749,7 @@ input transition between 0.64 and 1.26 ns at the slow corner (``nand2_1``,
 as its capacitance, which differs by about 11% between the flow's estimate
 and sign-off. At 1.0 ns that error moves the next stage by about 0.035 ns,
 below the 0.05 ns hold uncertainty; at the 1.86 ns of run 021 it was 0.07 ns.
-A limit of 1.0 ns is also 12% of the period.
+A limit of 1.0 ns is also 12.5% of the 8.0 ns period.
 
 A clock buffer's output transition is 1.54 times longer at the slow corner
 than at the typical one (``buf_2`` to ``buf_16``), so sign-off's 150 ps at
@@ -753,6 +841,26 @@ clock port to a tile's ``clk`` pin and 2.0 ns inside the tile, which is
 4.31 ns derated against the limit of 4.6 ns. The flat skew limit over all flops
 and memory clock pins is 0.7 ns.
 
+The top's port budgets count from the same mean clock arrival at its
+registers: 3.4 ns outside on the snapshot port, and 4.25 ns on the result port
+and every other functional port (the Baffin-DOA integration notes, Port
+budgets, give the neighbours). They stay in ns in release 2.0, because the
+neighbours' clock-to-output and wire delays do not shrink with our clock. At
+8.0 ns the block's own share of each port path is therefore 0.5 ns smaller
+than at 8.5 ns.
+
+In functional mode ``rst_n`` reaches only the two-stage reset synchronizer.
+Like any asynchronous input, its path is bounded by a maximum delay with no
+clock latency, and it has no hold or removal check against the pin, because
+the synchronizer retimes the release. The bound counts from the registers'
+mean clock arrival (about 3.5 ns at the slow corner) and must hold the 4.25 ns
+budget outside, the removal delay cell ahead of the synchronizer (about
+0.27 ns) and the synchronizer's recovery time (about 0.23 ns). That is about
+8.3 ns however short the wire is. None of these terms follows the clock, so
+the bound stays at release 1.0's 8.5 ns, which is also the specification's
+limit for it. A bound of one period, 8.0 ns, would fail by about 0.29 ns on a
+path that is a single delay cell.
+
 Power
 -----
 
@@ -761,6 +869,16 @@ and extracted parasitics of both levels, with the activity of three
 testbench runs: full load (one update every 10 cycles), quarter load (one
 every 40) and idle. The verification plan's power check describes the
 windows. The six SRAMs are reported apart and are not counted.
+
+Power is simulated at the functional clock of the grade, 8.0 ns for release
+2.0. At an equal energy per update, power scales with the clock, so release
+1.3's 138.3, 43.0 and 6.78 mW at full load, quarter load and idle (run 039)
+become about 147.0, 45.7 and 7.21 mW at 8.0 ns, 8.5/8.0 times as much.
+Release 2.0 may spend at most 3% more energy per update than release 1.3 at
+each load, which gives the specification's limits of 151.4, 47.1 and 7.42 mW.
+Idle power must stay at most 15% and quarter-load power at most 40% of
+full-load power, and at least 90% of the flops must sit behind a clock gate.
+The release 1.0 and 1.1 figures below were simulated at 8.5 ns.
 
 The table splits release 1.0 by kind of cell at each level (run 028, which
 rebuilt the 1.0 layouts, by ``make power-split``). The four tiles are added
