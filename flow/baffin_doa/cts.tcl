@@ -585,9 +585,12 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
+# test_mode is held for timing repair alone. Held during repair_design, its net was left out of the slew repair, and a
+# size-1 buffer that placement had put on it drove a clock gate that the tree stage moved 1.2 mm away (1.18 ns of
+# transition at sign-off, first complete 8.0 ns layout).
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

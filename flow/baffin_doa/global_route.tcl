@@ -87,7 +87,10 @@ report_worst_slack -min -digits 3
 
 # Repair on the routes
 global_route -start_incremental
+# test_mode's own nets keep their slew limits, as behind the tree
+unset_case_analysis [get_ports test_mode]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
