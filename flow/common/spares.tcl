@@ -138,7 +138,10 @@ proc spare_net {block name} {
 
 # Cell area in bins of spare_bin um, with the bins under macros marked full
 set spare_bin 20.0
-set spare_search 60.0
+# A group's site lies within spare_search um of its cluster's centre. At 60 um the 2.0 tile's farthest control cell
+# was 148 um from its group against the reach limit of 140, since the least crowded site may lie on the far side;
+# at 40 it was 135 um.
+set spare_search 40.0
 proc spare_grid {block} {
   set size [expr {round($::spare_bin * [$block getDefUnits])}]
   set core [$block getCoreArea]
