@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--quarter-limit", type=float, required=True)
     parser.add_argument("--annotated-min", type=float, required=True)
     parser.add_argument("--runs", nargs=3, required=True, help="LOAD:TEST:FIRST:LAST, the window in bench cycles")
+    parser.add_argument("--limits", nargs="*", default=[], help="LOAD:MW, the most standard-cell power of a load")
     args = parser.parse_args()
 
     failures = []
@@ -113,6 +114,17 @@ def main():
                 failures.append(f"{run} ratio")
     else:
         failures.append("a run has no figures")
+
+    for entry in args.limits:
+        run, limit = entry.split(":")
+        if run not in rows:
+            failures.append(f"{run}: no figures for its power limit")
+            continue
+        power = rows[run]["cells"][3] * 1e3
+        verdict = "PASS" if power <= float(limit) else "FAIL"
+        print(f"{verdict}: {run} {power:.3f} mW, limit {float(limit):.2f} mW")
+        if verdict == "FAIL":
+            failures.append(f"{run} power")
 
     for failure in failures:
         print(f"FAIL: {failure}")
