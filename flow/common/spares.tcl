@@ -223,9 +223,11 @@ proc place_spare_groups {spec_path level {region {}}} {
     foreach unit [dict get $spec units] {
       if {[string first "$unit." $name] == 0 && [$inst isPlaced]} {
         lassign [$inst getLocation] x y
-        if {[llength $region] && ($x < [lindex $region 0] * $dbu || $y < [lindex $region 1] * $dbu
-            || $x > [lindex $region 2] * $dbu || $y > [lindex $region 3] * $dbu)} {
-          break
+        # A cell outside the region counts at the region's nearest point. Left out, the collector's entry registers
+        # in the top's feed band, which set the reach, pulled no group toward them.
+        if {[llength $region]} {
+          set x [expr {min(max($x, [lindex $region 0] * $dbu), [lindex $region 2] * $dbu)}]
+          set y [expr {min(max($y, [lindex $region 1] * $dbu), [lindex $region 3] * $dbu)}]
         }
         lappend points [list $x $y $inst]
         break
