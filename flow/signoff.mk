@@ -35,6 +35,18 @@ baffin_doa-drc-extra: $(TOP_BUILD)/6_final.gds
 	grep -q '^extra_rules = true' build/signoff/baffin_doa_drc_extra.toml
 	signoff run build/signoff/baffin_doa_drc_extra.toml --only drc --out $(DRC_EXTRA_DIR) -v
 
+# The kit's density rules on the top's final GDS, from a copy of the top's
+# configuration with them on. The layout has no fill shapes, so the rules are
+# run for their result, which is listed with the release.
+.PHONY: baffin_doa-density
+DENSITY_DIR := build/signoff/baffin_doa_density
+baffin_doa-density: $(TOP_BUILD)/6_final.gds
+	mkdir -p build/signoff
+	sed -e '/^extra_rules = false/a density = true' -e '/^design = /i name = "baffin_doa"' \
+	    signoff/baffin_doa.toml > build/signoff/baffin_doa_density.toml
+	grep -q '^density = true' build/signoff/baffin_doa_density.toml
+	signoff run build/signoff/baffin_doa_density.toml --only drc --out $(DENSITY_DIR) -v
+
 # The same for the tile, whose configuration has no [decks] table: the copy
 # gets one with the extra rules on.
 .PHONY: rot_tile-drc-extra
