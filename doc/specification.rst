@@ -1299,24 +1299,29 @@ Count and place
      - 266
      - 4,369
      - 497
-     - at most 140 (122)
+     - at most 140 (135.1)
    * - ``baffin_doa``
      - 15
      - 285
      - 4,681
      - 3,621
-     - at most 560 (539)
+     - at most 560 (515.4)
 
 The flow finds the units' cells by their instance names after global
 placement, splits them into as many clusters as the level has groups
 (k-means, started from the cell nearest their mean), and places each group in
-the least crowded 20 um square within 60 um of its cluster's centre, for the
+the least crowded 20 um square within 40 um of its cluster's centre, for the
 legalizer to settle. At the top the groups stay in the logic band: two that
 followed the collector into the feed band sat at the mouth of the channel
 that the clock trunk shares with the tiles' nets, and crowded it (run 035).
+The units' cells outside the band still count, at the band's nearest point,
+so that the groups lean toward the collector's entry registers below the
+memory row. Release 1.2 searched 60 um and left those registers out, which
+on the 8.0 ns layouts gave a reach of up to 148 um in the tile and 589 um at
+the top (run 041).
 The reach is the largest distance (Manhattan, between cell centres) from a
 cell of those units to the centre of the nearest complete group; the table
-gives the limit and, in brackets, the release layout's figure. In a tile the
+gives the limit and, in brackets, release 2.0's figure. In a tile the
 control logic spans the upper half of the tile, and 14 groups bring every
 cell within about 120 um of a group. At the top the units span the logic
 band, about 3,900 by 650 um, where the groups stand about 250 um apart; the
