@@ -16,7 +16,7 @@ KINDS = [
     ("spare", r"^spare_\d+_"),
     ("scan", r"^scan_"),
     ("clock tree", r"^(clkbuf|clkload|clock_|cts_)"),
-    ("hold", r"^(hold\d|reset_synchronizer_delay$)"),
+    ("hold", r"^(hold\d|gate_hold_\d|reset_synchronizer_delay$)"),
     ("repair", r"^(rebuffer|fanout|load_slew|input\d|output\d|split|max_cap|max_length|wire\d|remap|gate_clone|clone)"),
     ("antenna", r"^(antenna|ANTENNA)"),
     ("tap", r"^(TAP|tap_)"),
