@@ -113,7 +113,8 @@ POWER_SPLIT = $(PYTHON) verify/power/power_split.py --top-netlist $(CHECKS_TOP_N
     --tile-netlist $(CHECKS_TILE_NETLIST) --top-synth $(TOP_BUILD)/1_synth.v --tile-synth $(TILE_BUILD)/1_synth.v
 
 .PHONY: power-split
-power-split: power-ratios
+# The split reads the same runs, and is made whether or not a ratio or limit is missed.
+power-split: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
 	@$(POWER_SPLIT) --build $(POWER_BUILD) --rst $(POWER_BUILD)/split.rst | tee $(POWER_BUILD)/split.txt
 	@rm -rf $(POWER_BUILD)/damaged && mkdir -p $(POWER_BUILD)/damaged/idle
 	@cp $(POWER_BUILD)/idle/power.rpt $(POWER_BUILD)/idle/memories.rpt $(POWER_BUILD)/damaged/idle/
