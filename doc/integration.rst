@@ -2,11 +2,14 @@ Baffin-DOA integration notes
 ============================
 
 Baffin-DOA is delivered as one hard block, ``baffin_doa``, with the four
-rotation tiles and six SRAMs inside it. This page is for the team that places
-it in the radar SoC. Port behaviour is in the Baffin-DOA interface, and the
-design itself in the Baffin-DOA specification. Figures name the run that gave
-them; run 036 is the release run of release 1.2 (``make signoff`` and ``make
-handoff`` from a clean checkout of the release commit).
+rotation tiles and six SRAMs inside it. It comes in two speed grades with the
+same outline and pins: release 2.0 runs at 125 MHz (8.0 ns), and releases 1.2
+and 1.3 at 117.6 MHz (8.5 ns). This page is for the team that places it in the
+radar SoC. Port behaviour is in the Baffin-DOA interface, and the design itself
+in the Baffin-DOA specification. Figures name the run that gave them. Run 036
+is the release run of release 1.2 (``make signoff`` and ``make handoff`` from a
+clean checkout of the release commit), and apart from release 2.0's power the
+measured figures on this page are of the 8.5 ns grade.
 
 Views
 -----
@@ -169,23 +172,29 @@ run 036), against 1.5% each; the chip's grid has the rest of the 3% a rail.
 Clock
 -----
 
-``clk`` is the only clock: 117.6 MHz (8.5 ns) in functional use and 25 MHz in
-scan shift. Inside the block it reaches every flop and every SRAM clock pin
-2.79 to 3.68 ns after the pin at the slow corner with the late derate, and
-1.17 to 1.50 ns at the fast corner (flat timing, run 036), within the 4.6 ns
-of the neighbours; the flat skew is 0.57 ns at the slow corner, against
-0.7 ns. The Liberty models give the block's clock tree as
-``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. The port
-budgets below count from the mean clock arrival at the block's registers,
-3.33 ns at the slow corner (sign-off ``clock_latency_ns``, run 036): a chip
-tree that brings ``clk`` to the block's pin that much earlier than to its
-neighbours' registers lines the block up with them.
+``clk`` is the only clock. In functional use it runs at 125 MHz (8.0 ns) in
+release 2.0 and at 117.6 MHz (8.5 ns) in releases 1.2 and 1.3, and in scan
+shift at 25 MHz (40 ns) in both grades. Both grades keep the block's clock
+insertion within the neighbours' 4.6 ns and the flat skew within the
+specification's 0.7 ns. In release 1.2 the clock reaches every flop and every
+SRAM clock pin 2.79 to 3.68 ns after the pin at the slow corner with the late
+derate, and 1.17 to 1.50 ns at the fast corner, with a flat skew of 0.57 ns at
+the slow corner (flat timing, run 036). The Liberty models give the block's
+clock tree as ``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``.
+The port budgets below count from the mean clock arrival at the block's
+registers, which sign-off reports as ``clock_latency_ns`` (3.33 ns at the slow
+corner in run 036). A chip tree that brings ``clk`` to the block's pin that
+much earlier than to its neighbours' registers lines the block up with them.
 
 Port budgets
 ------------
 
-The block was closed with these budgets, counted from the mean clock arrival
-at its registers, at 8.5 ns in ``func`` and 40 ns in ``shift``:
+The block is closed with these budgets, counted from the mean clock arrival
+at its registers. In ``func`` release 2.0 is closed at 8.0 ns and releases 1.2
+and 1.3 at 8.5 ns, and ``shift`` runs at 40 ns in both grades. The budgets are
+the same in ns for both grades, because the neighbours' clock-to-output and
+wire delays do not shrink with our clock. At 8.0 ns the block's own share of
+each port path is therefore 0.5 ns smaller than at 8.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +216,11 @@ at its registers, at 8.5 ns in ``func`` and 40 ns in ``shift``:
      - 10 / 0 ns
      - Test controller
 
-Every input was timed with an ``sg13g2_buf_4`` driver and every output with a
+Every input is timed with an ``sg13g2_buf_4`` driver and every output with a
 20 fF load. ``rst_n`` also has an 8.5 ns maximum delay from the port to the
-reset synchronizer, and its removal is checked in scan shift only.
+reset synchronizer in both grades, and its removal is checked in scan shift
+only. The bound stays at 8.5 ns with the faster clock because none of its
+terms follows the clock (the Baffin-DOA specification, Clocking).
 
 Constraints
 -----------
@@ -276,7 +287,7 @@ so does a missing or empty file or an input or output other than ``clk``
 without its delays. ``make handoff-sdc-selftest``, also part of ``make
 handoff``, shows that a copy which sources a missing file fails it, and
 ``tests/test_handoff_sdc.py`` shows each of these faults failing on a small
-block. On the release layout (run 036) the check reads these worst port slacks (ns):
+block. On release 1.2's layout (run 036) the check reads these worst port slacks (ns):
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +353,10 @@ block.
 Power
 -----
 
-Standard-cell power at the typical corner, from gate-level runs of the
-testbench on both levels' final netlists with the sign-off command's
-parasitics (``make power-ratios``, run 036); the SRAMs' power is listed
-apart:
+Release 1.2's standard-cell power at 8.5 ns and the typical corner, from
+gate-level runs of the testbench on both levels' final netlists with the
+sign-off command's parasitics (``make power-ratios``, run 036). The SRAMs'
+power is listed apart:
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +389,13 @@ Spare cells and metal-only changes
 ----------------------------------
 
 From release 1.2 both levels carry spare cells, so that a late fix can be
-made in the metal layers alone, with every cell left where it is. Each level
-holds groups named ``spare_GG_NAME`` (``GG`` = 00, 01, and so on), spread over
-the units that a late change is most likely to touch. The tile carries 14
-groups and the top 15 (``flow/common/spares.spec``). Their centres in the
-release 1.2 layouts (``make rot_tile-spares`` and ``make baffin_doa-spares``
+made in the metal layers alone, with every cell left where it is. Release 1.3
+used 16 of the top's spare cells for the counter mode, and in release 2.0,
+which has the mode in its RTL, every group is unused again. Each level holds
+groups named ``spare_GG_NAME`` (``GG`` = 00, 01, and so on), spread over the
+units that a late change is most likely to touch. The tile carries 14 groups
+and the top 15 (``flow/common/spares.spec``). Their centres in the release 1.2
+layouts (``make rot_tile-spares`` and ``make baffin_doa-spares``
 print them), in um from each level's lower left corner:
 
 .. list-table::
@@ -585,6 +598,109 @@ other level's from its own release run, into ``build/eco/NAME/flat``. None
 of these targets starts the layout flow: a missing input stops them with the
 name of the target that makes it.
 
+Release 2.0: the 125 MHz grade
+------------------------------
+
+Release 2.0 is the faster grade of the block. It has release 1.3's function,
+the counter mode included, laid out again at both levels on new base layers
+and closed at 8.0 ns (125 MHz). It is not a metal-only change of release 1.3.
+Releases 1.2 and 1.3 remain the 117.6 MHz grade and can still be built from their tags,
+v1.2 (commit ``bb07d5f``) and v1.3 (commit ``0891b3a``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - SoC clock period
+     - Release
+   * - 8.5 ns or slower
+     - 1.3 or 2.0
+   * - Below 8.5 ns, down to 8.0 ns
+     - 2.0
+   * - Below 8.0 ns
+     - None is closed there
+
+``clk`` is constrained at 8.0 ns in ``func`` and at 40 ns in ``shift``, with
+release 1.3's uncertainty, derates and corners. The clock keeps the limits of
+release 1.3 inside the block: an insertion of at most 4.6 ns, a flat skew of
+at most 0.7 ns and the same transition limits. The port budgets are also
+unchanged in ns (see Port budgets), and ``rst_n`` keeps its 8.5 ns bound.
+
+The outline (3916.08 x 1958.04 um), the pins' names, layers and positions, the
+supply straps and grid and the SRAMs' placement are those of release 1.3, so
+release 2.0 takes the same place in the SoC's floorplan without change. ``make
+handoff-abstract-compare``, which ``make handoff`` runs, compares the 2.0
+abstract with release 1.3's and fails if a pin has moved.
+
+The table gives standard-cell power at the typical corner, in mW, at the
+three loads of the Power section, with the SRAMs apart. Release 1.3's figures
+are from run 039. The limits are the specification's. They allow 3% more
+energy per update than release 1.3, which at 8.0 ns is release 1.3's power
+plus 3%, scaled by 8.5/8.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Load
+     - Release 1.3 (8.5 ns)
+     - Release 2.0 (8.0 ns)
+     - Limit
+   * - Full load
+     - 138.318
+     - 147.349
+     - 151.4
+   * - Quarter load
+     - 43.024
+     - 45.943
+     - 47.1
+   * - Idle
+     - 6.782
+     - 7.537
+     - 7.42
+
+The figures are release run 042's. Idle misses its limit by 0.117 mW (1.6%):
+the tiles' clock tree ahead of their gates, which runs in every cycle, came
+out 0.4 mW above the first 8.0 ns layout's (the README's open items and run
+041). Full and quarter load are within theirs.
+
+``make handoff`` writes the same set of views as for release 1.3 (see Views),
+timed at 8.0 ns: the GDS, the abstract with reachable pins, the Liberty models
+at the slow and fast corners (one corner a session), the netlist, the SPEF at
+both corners and the SDC of each mode and corner. The timing arcs differ
+between the grades, so the 2.0 views must be used with the 2.0 GDS and never
+mixed with release 1.3's.
+
+In counter mode 1 the host keeps the difference of two dropped-packet counts
+exact by requesting a readout at most 65,536 cycles after the previous one
+(the Baffin-DOA interface, Counter mode). The interval is fixed in cycles, so
+it is shorter in time at the faster clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Grade
+     - Clock period
+     - Longest readout interval
+   * - 117.6 MHz, releases 1.2 and 1.3
+     - 8.5 ns
+     - 65,536 cycles, 557 us
+   * - 125 MHz, release 2.0
+     - 8.0 ns
+     - 65,536 cycles, 524 us
+
+A host timer set in microseconds for release 1.3 must be shortened for
+release 2.0.
+
+The counter mode has the same register bit (bit 16 of configuration register
+0) and the same behaviour in both grades. In release 2.0 it is ordinary RTL
+in the receiver, and every spare group of both levels is unused, where release
+1.3 took 16 cells of the top's groups 02 and 06. The metal-only change stage
+(see Spare cells and metal-only changes) works on the 2.0 top as on earlier
+releases. A patch for it names the digest of the 2.0 top's routed DEF, and the
+stage refuses release 1.3's connection patch on that layout.
+
 Release 1.3: the counter mode
 -----------------------------
 
@@ -592,7 +708,9 @@ Release 1.3 is the first functional change made in the metal and via layers
 alone. Value bit 16 of configuration register 0 is the counter mode (see the
 interface description, Counter mode): at 0 the dropped-packet counter
 saturates at 65535, at 1 it counts modulo 2^16. The base layers of the top
-are release 1.2's, and the tiles are 1.2's own DEF and GDS.
+are release 1.2's, and the tiles are 1.2's own DEF and GDS. This section
+records release 1.3's metal-only build, which is made from its tag v1.3, while
+release 2.0 carries the mode in its RTL and applies no patch.
 
 The change's files sit in ``eco/``:
 
@@ -629,8 +747,9 @@ both as variables from ``make eco-signoff``.
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The change takes 16 of the top's 285 spare cells, from groups 02 (beside the
-counter, at 285, 1653 um) and 06 (beside the header decode, at 566, 1672 um).
+Release 1.3's change takes 16 of the top's 285 spare cells, from groups 02
+(beside the counter, at 285, 1653 um) and 06 (beside the header decode, at
+566, 1672 um).
 The other 13 groups are untouched.
 
 .. list-table::
@@ -745,9 +864,9 @@ Checking a functional change
 every chain, the four-state reset simulation of the changed netlist, the
 clock-gating share, the spare check, flat timing at both corners, power at
 the three loads and the hand-off views, each into ``build/eco/counter_mode``.
-``make signoff`` runs release 1.2 at both levels and then all of these but
-the decks, and ``make handoff`` writes the top's views from the changed
-layout.
+On the tag v1.3, ``make signoff`` runs release 1.2 at both levels and then
+all of these but the decks, and ``make handoff`` writes the top's views from
+the changed layout.
 
 Not run or not checked
 ----------------------

@@ -153,6 +153,53 @@ group. Those cells now count at the band's nearest point, and the reach is
 515.4 um. Trial 7 is the layout of the release: its sign-off, the project's
 checks and the records are those of run 042, which rebuilt it.
 
+Idle power
+----------
+
+On trial 7 the project's power check passed full and quarter load and missed
+the idle limit:
+
+.. code-block:: text
+
+   workload   workload    2000-6000      400     99.5%   147.349   101.633    45.688    0.0285   35.881
+   quarter    quarter     1000-3800       70     99.5%    45.943    31.439    14.476    0.0286    3.035
+   idle       idle         600-2600        0     99.5%     7.537     4.757     2.752    0.0286    0.002
+   FAIL: idle 7.537 mW, limit 7.42 mW
+
+Trial 3 had read 7.123 mW. The power split puts the difference in the tiles'
+clock tree ahead of their gates, which switches in every cycle: 3.161 mW for
+the four tiles (296 cells) against 2.755 mW (336 cells) on trial 3's tile.
+The tile's tree was built again on the placement that the new spare sites
+gave, with 74 buffers ahead of the gates instead of 84, and the flow's
+downsizing of those buffers, which keeps every gate and ungated register
+within 0.1 ns of the others and no more than 0.15 ns later, made 24 of them
+smaller where it had made 30. Three attempts, each judged on the power of the
+buffers ahead of the gates in the tile's own sign-off power run (0.700 mW a
+tile on trial 3's tile, 0.802 mW on trial 7's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Downsizing of the tile's buffers ahead of the gates
+     - Buffers made smaller
+     - Their power a tile
+   * - from the clock port down, in place of from the leaves up
+     - 13 of 74
+     - 0.865 mW
+   * - allowed delay 0.25 ns in place of 0.15
+     - 25 of 74
+     - 0.792 mW
+   * - allowed spread 0.12 ns in place of 0.1
+     - 23 of 74
+     - 0.825 mW
+
+None recovers more than 0.01 mW a tile, against the 0.03 mW a tile that the
+limit needs, so the flow keeps its settings and the miss is listed. The
+tree's size comes from the tree builder on the placement, and the next step
+would be to build the tile's tree ahead of the gates by hand, as the top's
+trunk is.
+
 Not run
 -------
 

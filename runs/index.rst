@@ -440,3 +440,33 @@ the adjusted capacity. Area is standard-cell area.
      - 0, density 13 rules
      -
      - decks on 1.3
+   * - 041
+     - both
+     - 8.0 ns trials 1 to 7
+     - +0.787 / +0.288
+     - 0 / 0
+     - +0.029 / +0.062
+     - 0
+     - 0
+     - 443,984 / 462,414
+     - grade layouts
+   * - 042
+     - both
+     - release 2.0, e0e96f1
+     - +0.787 / +0.288
+     - 0 / 0
+     - +0.029 / +0.062
+     -
+     - 0 / 0
+     - 443,984 / 462,414
+     - release 2.0
+   * - 043
+     - both
+     - extra DRC, density, stricter antenna
+     -
+     -
+     -
+     -
+     - 0, density 13 rules
+     -
+     - decks on 2.0
