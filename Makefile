@@ -71,7 +71,7 @@ $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.stamp
 	    lefs '$(TILE_VALUE.TECH_LEF) $(TILE_VALUE.CELL_LEF)' sdc constraints/rot_tile/func.sdc \
 	    dont_use '$(SYNTH_DONT_USE)' reports $(TILE_BUILD)/reports out $@ \
 	    > $(TILE_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/1_synth.log; exit 1; }
-	@grep -E 'FLOW-040|^cells|^registers|^area' $(TILE_BUILD)/logs/1_synth.log
+	@$(SYNTH_SUMMARY) $(TILE_BUILD)/logs/1_synth.log
 
 # Each layout stage reruns when the content of its script, settings or input
 # changes, not their dates. Arguments: stage, input stage, further inputs,

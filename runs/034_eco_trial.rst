@@ -97,7 +97,7 @@ copy of the release DEF that the change was made on. It ran ``frozen``,
 The check counts 12 rerouted nets against the stage's 10; it does not name
 them, and we did not compare the DEFs to find the other two. The project's
 equivalence check proved the new netlist equal to the RTL (exit 0,
-``runs/excerpts/034_eco_equivalence.txt``).
+``tools/excerpts/034_eco_equivalence.txt``).
 
 Before and after, the release layout's figures from the recording run of the
 same layout (``signoff run --record``) and from flat timing on it, the change's

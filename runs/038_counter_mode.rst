@@ -15,13 +15,8 @@ The first patch masked the counter's one "bits 15 to 1 all ones" net
 enable and the mode flop from groups 06 and 02 (7 cells). The stage applied
 it in about 30 s with no router or antenna violation. The equivalence check
 of the changed netlist against the patched RTL then ended undecided, with the
-next state of ``u_receiver.dropped[15]`` named as the point that differs:
-
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or behaviour (1): _4563_[15]:data
-   diagnosis: suspect: u_receiver.dropped[15]$_DFF_PP0_ (sg13g2_sdfrbpq_1) net at its data; a change here can mend all
-   Verdict: INCONCLUSIVE (exit 2): no-proof ...
+next state of ``u_receiver.dropped[15]`` named as the point that differs (exit 2, no proof; the checker's lines are in
+``tools/excerpts/038_equivalence.txt``).
 
 A proof of the counter's cone alone (113 cells cut out of the changed netlist,
 against the RTL's counter written over the same register inputs, a scratch
@@ -34,12 +29,8 @@ passed. The full check then found the same in the readout's count
 (``g_entry[0..3].data_held[15]``, the queue's copy of bit 15 of the count
 after the cut packet), and the third patch took that bit through a NAND2, an
 XOR2 and a MUX2. It also added a buffer on the mode flop's scan output, for
-the reason below. The third patch passed:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-   assuming inputs held at constants: scan_en=0, test_mode=0
+the reason below. The third patch passed (exit 0, with ``scan_en`` and ``test_mode`` held at 0;
+``tools/excerpts/038_equivalence.txt``).
 
 Timing
 ------
