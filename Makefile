@@ -114,12 +114,22 @@ $(eval $(call layout_stage,11_antenna,10_detail_route,flow/rot_tile/routing_laye
 $(eval $(call layout_stage,12_final,11_antenna,,FILL_CELLS))
 
 # The GDS takes the cells' own layouts in place of their LEF views.
-$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/12_final.odb flow/common/def2gds.py
-	@echo 'rot_tile: 6_final.gds'
+$(TILE_BUILD)/6_unfilled.gds: $(TILE_BUILD)/12_final.odb flow/common/def2gds.py
+	@echo 'rot_tile: 6_unfilled.gds'
 	@$(PYTHON) flow/common/def2gds.py --def $(TILE_BUILD)/6_final.def --top rot_tile \
 	    --lef $(TILE_VALUE.TECH_LEF) --lef $(TILE_VALUE.CELL_LEF) --map $(TILE_VALUE.LAYER_MAP) \
 	    --gds $(TILE_VALUE.CELL_GDS) --gds $(TILE_VALUE.SRAM_GDS) --out $@ \
 	    > $(TILE_BUILD)/logs/6_final_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_final_gds.log; exit 1; }
+
+# Fill in the GDS alone, kept out of the lanes that the tile's abstract leaves to the top's wires
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_unfilled.gds $(TILE_BUILD)/views/rot_tile.lef flow/common/fill.py \
+        flow/rot_tile/fill.toml
+	@echo 'rot_tile: 6_final.gds with fill'
+	@$(PYTHON) flow/common/fill.py --gds $< --def $(TILE_BUILD)/6_final.def --top rot_tile \
+	    --lef $(TILE_VALUE.TECH_LEF) --lef $(TILE_VALUE.CELL_LEF) --map $(TILE_VALUE.LAYER_MAP) \
+	    --settings flow/rot_tile/fill.toml --abstract $(TILE_BUILD)/views/rot_tile.lef \
+	    --report $(TILE_BUILD)/reports/fill.txt --out $@ \
+	    > $(TILE_BUILD)/logs/fill.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/fill.log; exit 1; }
 
 # reports of a stage
 $(TILE_BUILD)/reports/%.summary.txt: $(TILE_BUILD)/%.odb flow/rot_tile/report.tcl flow/rot_tile/routing_layers.tcl \

@@ -35,17 +35,13 @@ baffin_doa-drc-extra: $(TOP_BUILD)/6_final.gds
 	grep -q '^extra_rules = true' build/signoff/baffin_doa_drc_extra.toml
 	signoff run build/signoff/baffin_doa_drc_extra.toml --only drc --out $(DRC_EXTRA_DIR) -v
 
-# The kit's density rules on the top's final GDS, from a copy of the top's
-# configuration with them on. The layout has no fill shapes, so the rules are
-# run for their result, which is listed with the release.
+# The kit's density rules on the top's final GDS alone, from the top's configuration, which runs them
 .PHONY: baffin_doa-density
 DENSITY_DIR := build/signoff/baffin_doa_density
 baffin_doa-density: $(TOP_BUILD)/6_final.gds
 	mkdir -p build/signoff
-	sed -e '/^extra_rules = false/a density = true' -e '/^design = /i name = "baffin_doa"' \
-	    signoff/baffin_doa.toml > build/signoff/baffin_doa_density.toml
-	grep -q '^density = true' build/signoff/baffin_doa_density.toml
-	signoff run build/signoff/baffin_doa_density.toml --only drc --out $(DENSITY_DIR) -v
+	grep -q '^density = true' signoff/baffin_doa.toml
+	signoff run signoff/baffin_doa.toml --only drc --out $(DENSITY_DIR) -v
 
 # The same for the tile, whose configuration has no [decks] table: the copy
 # gets one with the extra rules on.
@@ -96,3 +92,31 @@ antenna-strict-selftest: $(ANTENNA_STRICT_DIR)/strict.drc
 	cat $(ANTENNA_STRICT_DIR)/bad.txt
 	grep -q '^FAIL antenna: [1-9][0-9]* markers' $(ANTENNA_STRICT_DIR)/bad.txt
 	@echo "antenna-strict-selftest: the check failed on the damaged layout, as it must"
+
+# Fill of both levels: every fill shape keeps its setback from the level's outline, and each layer that the level
+# fills holds some. The self-test moves one Metal2 fill shape of the tile to its edge, where the check must fail.
+.PHONY: fill-check rot_tile-fill-check baffin_doa-fill-check fill-setback-selftest
+FILL_CHECK_DIR := build/checks/fill
+SETBACK_CHECK = $(PYTHON) verify/fill/check_setback.py
+fill-check: rot_tile-fill-check baffin_doa-fill-check fill-setback-selftest
+
+rot_tile-fill-check: $(TILE_BUILD)/6_final.gds
+	@mkdir -p $(FILL_CHECK_DIR)
+	$(SETBACK_CHECK) $< --def $(TILE_BUILD)/6_final.def --top rot_tile --expect Metal1,Metal2,Metal3,Metal4 \
+	    > $(FILL_CHECK_DIR)/rot_tile.txt || { cat $(FILL_CHECK_DIR)/rot_tile.txt; exit 1; }
+	@tail -1 $(FILL_CHECK_DIR)/rot_tile.txt
+
+baffin_doa-fill-check: $(TOP_BUILD)/6_final.gds
+	@mkdir -p $(FILL_CHECK_DIR)
+	$(SETBACK_CHECK) $< --def $(TOP_BUILD)/6_final.def --top baffin_doa \
+	    --expect Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 \
+	    > $(FILL_CHECK_DIR)/baffin_doa.txt || { cat $(FILL_CHECK_DIR)/baffin_doa.txt; exit 1; }
+	@tail -1 $(FILL_CHECK_DIR)/baffin_doa.txt
+
+fill-setback-selftest: $(TILE_BUILD)/6_final.gds
+	@mkdir -p $(FILL_CHECK_DIR)
+	$(PYTHON) verify/fill/move_fill.py $< $(FILL_CHECK_DIR)/edge.gds --top rot_tile --layer 10 --to-edge 0.1
+	! $(SETBACK_CHECK) $(FILL_CHECK_DIR)/edge.gds --def $(TILE_BUILD)/6_final.def --top rot_tile \
+	    --expect Metal1,Metal2,Metal3,Metal4 > $(FILL_CHECK_DIR)/edge.txt
+	grep '^FAIL setback Metal2' $(FILL_CHECK_DIR)/edge.txt
+	@echo "fill-setback-selftest: the check failed on a fill shape moved to the tile's edge, as it must"

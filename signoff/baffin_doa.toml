@@ -63,9 +63,11 @@ lib = { slow = "$tile_layout/views/rot_tile_slow.lib", typical = "$tile_layout/v
 report = "$tile_signoff/report.json"
 
 # The top has over 10,000 cells and a die of 7.7 mm2, on which the extra rules take over an hour on one core.
-# They are left out as at a release, and the main rules run in full.
+# They are left out as at a release, and the main rules run in full. The density rules run on the complete GDS,
+# whose fill both levels draw in their own top cells.
 [decks]
 extra_rules = false
+density = true
 
 # the reset pin is the only asynchronous input
 [[crossing]]

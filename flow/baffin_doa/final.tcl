@@ -6,6 +6,53 @@ load_stage 5_route "" 1
 
 # Plain fillers only, because the decap cells break Metal1 spacing (M1.b).
 filler_placement $fill_cells
+
+# Rows left free for fill
+set bin [ord::microns_to_dbu 20.0]
+set clearance [ord::microns_to_dbu $fill_zone_clearance]
+set fillers {}
+array set occupied {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} {
+    lappend fillers $inst
+    continue
+  }
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+      lappend occupied($i,$j) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set removed 0
+foreach inst $fillers {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $clearance}]
+  set y1 [expr {[$box yMin] - $clearance}]
+  set x2 [expr {[$box xMax] + $clearance}]
+  set y2 [expr {[$box yMax] + $clearance}]
+  set near 0
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin && !$near} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin && !$near} {incr j} {
+      if {![info exists occupied($i,$j)]} {
+        continue
+      }
+      foreach other $occupied($i,$j) {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$ox1 < $x2 && $ox2 > $x1 && $oy1 < $y2 && $oy2 > $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {!$near} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+utl::report "Fill zones: $removed of [llength $fillers] filler cells left out"
+
 global_connect
 check_placement -verbose
 check_antennas -report_file $results/reports/6_final_antenna.txt

@@ -146,11 +146,20 @@ $(TOP_BUILD)/reports/6_final_timing.txt: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/fi
     $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_REPORT)
 	$(call top_stage,6_final_report,final_report.tcl)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/merge_gds.py $(TOP_TILE_GDS)
+$(TOP_BUILD)/6_unfilled.gds: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/merge_gds.py $(TOP_TILE_GDS)
 	python3 $(TOP_FLOW)/merge_gds.py --def $< --top baffin_doa --lef $(TOP_TECH_LEF) --lef $(TOP_CELL_LEF) \
 	    $(foreach lef,$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF),--lef $(lef)) --map $(TOP_LAYER_MAP) \
 	    $(foreach gds,$(TOP_CELL_GDS) $(TOP_MEMORY_GDS),--gds $(gds)) --block $(TOP_TILE_GDS) --out $@ \
 	    > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
+
+# Fill in the GDS alone: Activ and GatPoly in the rows left free, metal around the tiles and memories and, on the
+# layers that they leave to the top, over them
+TOP_FILL_SETTINGS := $(TOP_FLOW)/fill.toml
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_unfilled.gds flow/common/fill.py $(TOP_FILL_SETTINGS)
+	python3 flow/common/fill.py --gds $< --def $(TOP_BUILD)/6_final.def --top baffin_doa --lef $(TOP_TECH_LEF) \
+	    --lef $(TOP_CELL_LEF) $(foreach lef,$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF),--lef $(lef)) --map $(TOP_LAYER_MAP) \
+	    --settings $(TOP_FILL_SETTINGS) --report $(TOP_BUILD)/reports/fill.txt --out $@ \
+	    > $(TOP_BUILD)/logs/fill.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/fill.log; exit 1; }
 
 # Picture of the final layout, drawn by OpenROAD without a display
 $(TOP_BUILD)/reports/layout.png: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/picture.tcl

@@ -102,6 +102,9 @@ set antenna_span 120.0
 set antenna_margin 10
 set sram_antenna_length 150.0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# Rows further than this from any other cell keep no filler cell, so that the large empty areas take Activ and
+# GatPoly fill shapes, which leak nothing and hold more Activ than a filler (fill_8 covers 0.29 of its area)
+set fill_zone_clearance 10.0
 
 # Scan
 set scan_chains {16 17 18 19}
