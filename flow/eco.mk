@@ -28,6 +28,7 @@ ECO_SDC.baffin_doa := $(TOP_BUILD)/flow.sdc
 ECO_RELEASE ?= $(ECO_RELEASE.$(ECO_LEVEL))
 ECO_START ?= $(ECO_RELEASE)/$(ECO_FINAL.$(ECO_LEVEL)).odb
 ECO_START_DEF ?= $(ECO_RELEASE)/6_final.def
+ECO_START_GDS ?= $(ECO_RELEASE)/6_final.gds
 ECO_COPY := $(ECO_DIR)/release
 ECO_RESULT := $(ECO_DIR)/$(ECO_FINAL.$(ECO_LEVEL)).odb
 
@@ -36,14 +37,20 @@ eco_check_patch = test -n '$(ECO)' || { echo 'name the patch: make $@ ECO=eco/NA
     $(call eco_require,$(ECO)); \
     test -n '$(ECO_FINAL.$(ECO_LEVEL))' || { echo '$(ECO) names no level rot_tile or baffin_doa'; exit 1; }
 
-# A patch names the digest of the routed DEF that it was written for, and is applied to no other layout.
-# $(call eco_check_base,PATCH,DEF)
+# A patch names the digests of the routed DEF and of the filled GDS that it was written for, and is applied to no
+# other layout. Fill lives in the GDS alone, so the DEF's digest does not name it.
+# $(call eco_check_base,PATCH,DEF,GDS)
 eco_check_base = base=$$(sed -n 's/^[[:space:]]*base[[:space:]]\{1,\}\([0-9a-f]\{32\}\)[[:space:]]*$$/\1/p' $(1)); \
     test -n "$$base" || { echo '$(1) names no base layout digest'; exit 1; }; \
     test "$$(sed -n 's/^[[:space:]]*base[[:space:]].*/x/p' $(1) | wc -l)" = 1 || { echo '$(1): one base line expected'; exit 1; }; \
     found=$$(md5sum < $(2) | cut -c1-32); \
     test "$$found" = "$$base" || { echo "$(1) was written for the layout $$base, and $(2) is $$found"; exit 1; }; \
-    echo "base layout $$found"
+    filled=$$(sed -n 's/^[[:space:]]*base_gds[[:space:]]\{1,\}\([0-9a-f]\{32\}\)[[:space:]]*$$/\1/p' $(1)); \
+    test -n "$$filled" || { echo '$(1) names no base_gds digest of the filled layout'; exit 1; }; \
+    test "$$(sed -n 's/^[[:space:]]*base_gds[[:space:]].*/x/p' $(1) | wc -l)" = 1 || { echo '$(1): one base_gds line expected'; exit 1; }; \
+    found_gds=$$(md5sum < $(3) | cut -c1-32); \
+    test "$$found_gds" = "$$filled" || { echo "$(1) was written for the filled layout $$filled, and $(3) is $$found_gds"; exit 1; }; \
+    echo "base layout $$found, filled $$found_gds"
 
 # A change of the top names the routed DEF of each hardened block that it keeps ('block NAME DIGEST'). The
 # block's DEF must have that digest, and the digests of its DEF and GDS are kept with the change, so that its
@@ -73,6 +80,7 @@ eco:
 	@$(eco_check_patch)
 	@$(call eco_require,$(ECO_START))
 	@$(call eco_require,$(ECO_START_DEF))
+	@$(call eco_require,$(ECO_START_GDS))
 	@$(call eco_require,$(ECO_SDC.$(ECO_LEVEL)))
 	@test ! $(ECO_START) -nt $(ECO_START_DEF) || { echo '$(ECO_START_DEF) is older than $(ECO_START)'; exit 1; }
 	@rm -rf $(ECO_DIR)
@@ -80,10 +88,11 @@ eco:
 	@echo '$(ECO_NAME): $(ECO) on $(ECO_START)'
 	@cp $(ECO_START) $(ECO_COPY)/$(ECO_FINAL.$(ECO_LEVEL)).odb
 	@cp $(ECO_START_DEF) $(ECO_COPY)/6_final.def
+	@cp $(ECO_START_GDS) $(ECO_COPY)/6_final.gds
 	@cmp -s $(ECO_START) $(ECO_COPY)/$(ECO_FINAL.$(ECO_LEVEL)).odb && cmp -s $(ECO_START_DEF) $(ECO_COPY)/6_final.def \
-	    || { echo 'the release layout changed while it was copied'; exit 1; }
-	@cd $(ECO_COPY) && md5sum *.odb 6_final.def > release.md5
-	@$(call eco_check_base,$(ECO),$(ECO_COPY)/6_final.def)
+	    && cmp -s $(ECO_START_GDS) $(ECO_COPY)/6_final.gds || { echo 'the release layout changed while it was copied'; exit 1; }
+	@cd $(ECO_COPY) && md5sum *.odb 6_final.def 6_final.gds > release.md5
+	@$(call eco_check_base,$(ECO),$(ECO_COPY)/6_final.def,$(ECO_COPY)/6_final.gds)
 	@$(call eco_check_blocks,$(ECO),$(ECO_DIR)/reports/blocks.txt)
 	@$(ECO_ENV.$(ECO_LEVEL)) ECO_PATCH=$(ECO) ECO_START=$(ECO_COPY)/$(ECO_FINAL.$(ECO_LEVEL)).odb ECO_OUT=$(ECO_DIR) \
 	    ECO_FINAL=$(ECO_FINAL.$(ECO_LEVEL)) ECO_THREADS=$(ECO_THREADS) \
@@ -94,19 +103,45 @@ eco:
 	    --expect $(ECO_DIR)/reports/eco.txt --report $(ECO_DIR)/reports/rerouted.txt | sed -n '1p;$$p'
 	@$(MAKE) --no-print-directory eco-gds-$(ECO_LEVEL)
 
-.PHONY: eco-gds-rot_tile eco-gds-baffin_doa
+.PHONY: eco-gds-rot_tile eco-gds-baffin_doa eco-fill eco-base-layers
 eco-gds-rot_tile:
 	@$(PYTHON) flow/common/def2gds.py --def $(ECO_DIR)/6_final.def --top rot_tile \
 	    --lef $(TILE_VALUE.TECH_LEF) --lef $(TILE_VALUE.CELL_LEF) --map $(TILE_VALUE.LAYER_MAP) \
-	    --gds $(TILE_VALUE.CELL_GDS) --gds $(TILE_VALUE.SRAM_GDS) --out $(ECO_DIR)/6_final.gds \
+	    --gds $(TILE_VALUE.CELL_GDS) --gds $(TILE_VALUE.SRAM_GDS) --out $(ECO_DIR)/6_unfilled.gds \
 	    > $(ECO_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/6_final_gds.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-fill eco-base-layers
 
 eco-gds-baffin_doa:
 	@$(call eco_require,$(TOP_TILE_GDS))
 	@python3 $(TOP_FLOW)/merge_gds.py --def $(ECO_DIR)/6_final.def --top baffin_doa --lef $(TOP_TECH_LEF) \
 	    --lef $(TOP_CELL_LEF) $(foreach lef,$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF),--lef $(lef)) --map $(TOP_LAYER_MAP) \
-	    $(foreach gds,$(TOP_CELL_GDS) $(TOP_MEMORY_GDS),--gds $(gds)) --block $(TOP_TILE_GDS) --out $(ECO_DIR)/6_final.gds \
+	    $(foreach gds,$(TOP_CELL_GDS) $(TOP_MEMORY_GDS),--gds $(gds)) --block $(TOP_TILE_GDS) --out $(ECO_DIR)/6_unfilled.gds \
 	    > $(ECO_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/6_final_gds.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-fill eco-base-layers
+
+# Fill of the changed layout: the metal fill is drawn again around the change's wires, and the Activ and GatPoly
+# fill is the release's own, copied from its filled GDS, since those masks are not remade.
+ECO_FILL.rot_tile = --lef $(TILE_VALUE.TECH_LEF) --lef $(TILE_VALUE.CELL_LEF) --map $(TILE_VALUE.LAYER_MAP) \
+    --settings flow/rot_tile/fill.toml --abstract $(TILE_BUILD)/views/rot_tile.lef
+ECO_FILL.baffin_doa = --lef $(TOP_TECH_LEF) --lef $(TOP_CELL_LEF) $(foreach lef,$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF),--lef $(lef)) \
+    --map $(TOP_LAYER_MAP) --settings $(TOP_FILL_SETTINGS)
+eco-fill:
+	@$(eco_check_patch)
+	@$(call eco_require,$(ECO_DIR)/6_unfilled.gds,eco ECO=$(ECO))
+	@$(PYTHON) flow/common/fill.py --gds $(ECO_DIR)/6_unfilled.gds --def $(ECO_DIR)/6_final.def --top $(ECO_LEVEL) \
+	    $(ECO_FILL.$(ECO_LEVEL)) --base-from $(ECO_COPY)/6_final.gds --report $(ECO_DIR)/reports/fill.txt \
+	    --out $(ECO_DIR)/6_final.gds > $(ECO_DIR)/logs/fill.log 2>&1 || { tail -20 $(ECO_DIR)/logs/fill.log; exit 1; }
+	@cat $(ECO_DIR)/reports/fill.txt
+
+# Every layer below Metal1, fill included, against the release's filled GDS, named by the digest in the patch
+eco-base-layers:
+	@$(eco_check_patch)
+	@$(call eco_require,$(ECO_DIR)/6_final.gds,eco ECO=$(ECO))
+	@$(PYTHON) verify/eco/compare_base_layers.py --release $(ECO_COPY)/6_final.gds \
+	    --release-md5 $$(sed -n 's/^[[:space:]]*base_gds[[:space:]]\{1,\}\([0-9a-f]\{32\}\).*/\1/p' $(ECO)) \
+	    --changed $(ECO_DIR)/6_final.gds --top $(ECO_LEVEL) > $(ECO_DIR)/reports/base_layers.txt 2>&1 \
+	    || { cat $(ECO_DIR)/reports/base_layers.txt; exit 1; }
+	@tail -1 $(ECO_DIR)/reports/base_layers.txt
 
 # The tile's views for the top, from the changed database, one corner a session as in the tile's own view build
 eco_abstract = $(TILE_ENV) STAGE_DIR=$(ECO_DIR) ABSTRACT_STAGE=12_final ABSTRACT_CORNER=$(1) \
@@ -284,30 +319,37 @@ eco-handoff:
 eco-base-selftest:
 	@$(eco_check_patch)
 	@$(call eco_require,$(ECO_DIR)/6_final.def,eco ECO=$(ECO))
-	@if ( $(call eco_check_base,$(ECO),$(ECO_DIR)/6_final.def) ) > $(ECO_DIR)/reports/base_selftest.txt 2>&1; then \
+	@if ( $(call eco_check_base,$(ECO),$(ECO_DIR)/6_final.def,$(ECO_DIR)/6_final.gds) ) > $(ECO_DIR)/reports/base_selftest.txt 2>&1; then \
 	    echo 'eco-base-selftest: the base check took another DEF'; exit 1; \
 	fi
 	@cat $(ECO_DIR)/reports/base_selftest.txt
 	@echo 'eco-base-selftest: the base check refused another DEF, as it must'
 
-# The stage on the current top: a patch is taken on the layout whose digest it names and refused on any other. The
-# check reads a patch header written here for the top's routed DEF, then eco/counter_mode.eco, which names release
-# 1.2's top and must be refused on this one.
+# The stage on the current top: a patch is taken on the layout whose digests it names and refused on any other. The
+# check reads a patch header written here for the top's routed DEF and filled GDS, then eco/counter_mode.eco, which
+# names release 1.2's top, and a header that names the top's GDS before fill; both must be refused.
 .PHONY: eco-base-selftest-top
 ECO_SELFTEST_DIR := $(ECO_BUILD)/base_selftest
 ECO_SELFTEST_OTHER := eco/counter_mode.eco
 eco-base-selftest-top:
 	@$(call eco_require,$(TOP_BUILD)/6_final.def,baffin_doa-final)
+	@$(call eco_require,$(TOP_BUILD)/6_final.gds,baffin_doa-final)
 	@rm -rf $(ECO_SELFTEST_DIR) && mkdir -p $(ECO_SELFTEST_DIR)
-	@printf 'level baffin_doa\nbase %s\n' "$$(md5sum < $(TOP_BUILD)/6_final.def | cut -c1-32)" \
-	    > $(ECO_SELFTEST_DIR)/own.eco
-	@( $(call eco_check_base,$(ECO_SELFTEST_DIR)/own.eco,$(TOP_BUILD)/6_final.def) ) \
+	@printf 'level baffin_doa\nbase %s\nbase_gds %s\n' "$$(md5sum < $(TOP_BUILD)/6_final.def | cut -c1-32)" \
+	    "$$(md5sum < $(TOP_BUILD)/6_final.gds | cut -c1-32)" > $(ECO_SELFTEST_DIR)/own.eco
+	@( $(call eco_check_base,$(ECO_SELFTEST_DIR)/own.eco,$(TOP_BUILD)/6_final.def,$(TOP_BUILD)/6_final.gds) ) \
 	    > $(ECO_SELFTEST_DIR)/own.txt 2>&1 || { cat $(ECO_SELFTEST_DIR)/own.txt; \
 	    echo 'eco-base-selftest-top: the base check refused the layout that the patch names'; exit 1; }
 	@cat $(ECO_SELFTEST_DIR)/own.txt
-	@if ( $(call eco_check_base,$(ECO_SELFTEST_OTHER),$(TOP_BUILD)/6_final.def) ) > $(ECO_SELFTEST_DIR)/other.txt 2>&1; \
+	@if ( $(call eco_check_base,$(ECO_SELFTEST_OTHER),$(TOP_BUILD)/6_final.def,$(TOP_BUILD)/6_final.gds) ) > $(ECO_SELFTEST_DIR)/other.txt 2>&1; \
 	then echo 'eco-base-selftest-top: the base check took a patch written for another layout'; exit 1; fi
 	@cat $(ECO_SELFTEST_DIR)/other.txt
+	@printf 'level baffin_doa\nbase %s\nbase_gds %s\n' "$$(md5sum < $(TOP_BUILD)/6_final.def | cut -c1-32)" \
+	    "$$(md5sum < $(TOP_BUILD)/6_unfilled.gds | cut -c1-32)" > $(ECO_SELFTEST_DIR)/unfilled.eco
+	@if ( $(call eco_check_base,$(ECO_SELFTEST_DIR)/unfilled.eco,$(TOP_BUILD)/6_final.def,$(TOP_BUILD)/6_final.gds) ) \
+	    > $(ECO_SELFTEST_DIR)/unfilled.txt 2>&1; \
+	then echo 'eco-base-selftest-top: the base check took a patch written for the layout without its fill'; exit 1; fi
+	@cat $(ECO_SELFTEST_DIR)/unfilled.txt
 	@echo 'eco-base-selftest-top: the base check took the named layout and refused another, as it must'
 
 # Decks on a changed top's GDS, beside its sign-off: the kit's extra DRC rules and its density rules, each from a
@@ -331,8 +373,9 @@ eco-drc-extra:
 eco-density:
 	@$(eco_check_patch)
 	@$(call eco_require,$(ECO_DIR)/6_final.gds,eco ECO=$(ECO))
-	@$(call eco_deck_config,/^extra_rules = false/a density = true,density = true,density)
-	signoff run $(ECO_DECKS)/density.toml -D layout=$(ECO_DIR) --only drc --out $(ECO_DECKS)/density -v
+	@mkdir -p $(ECO_DECKS)
+	grep -q '^density = true' signoff/baffin_doa.toml
+	signoff run signoff/baffin_doa.toml -D layout=$(ECO_DIR) --only drc --out $(ECO_DECKS)/density -v
 
 eco-antenna-strict: $(ANTENNA_STRICT_DIR)/strict.drc
 	@$(eco_check_patch)

@@ -8,9 +8,9 @@ set reports $out/reports
 file mkdir $reports
 
 # Patch
-# One command a line: level LEVEL, base DIGEST, block NAME DIGEST, use INST MASTER, net NAME, connect INST PIN NET, disconnect INST PIN.
+# One command a line: level LEVEL, base DIGEST, base_gds DIGEST, block NAME DIGEST, use INST MASTER, net NAME, connect INST PIN NET, disconnect INST PIN.
 # make checks the layout digests before this script runs.
-set words_of {level 2 base 2 block 3 use 3 net 2 connect 4 disconnect 3}
+set words_of {level 2 base 2 base_gds 2 block 3 use 3 net 2 connect 4 disconnect 3}
 set commands {}
 set level ""
 set channel [open $patch_path]
@@ -35,7 +35,7 @@ while {[gets $channel line] >= 0} {
     set level [lindex $words 1]
     continue
   }
-  if {$command in {base block}} {
+  if {$command in {base base_gds block}} {
     continue
   }
   lappend commands [list $number {*}$words]
