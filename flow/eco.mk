@@ -124,7 +124,7 @@ eco-gds-baffin_doa:
 ECO_FILL.rot_tile = --lef $(TILE_VALUE.TECH_LEF) --lef $(TILE_VALUE.CELL_LEF) --map $(TILE_VALUE.LAYER_MAP) \
     --settings flow/rot_tile/fill.toml --abstract $(TILE_BUILD)/views/rot_tile.lef
 ECO_FILL.baffin_doa = --lef $(TOP_TECH_LEF) --lef $(TOP_CELL_LEF) $(foreach lef,$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF),--lef $(lef)) \
-    --map $(TOP_LAYER_MAP) --settings $(TOP_FILL_SETTINGS)
+    --map $(TOP_LAYER_MAP) --settings $(TOP_FILL_SETTINGS) --block-def rot_tile=$(TOP_TILE_DEF)
 eco-fill:
 	@$(eco_check_patch)
 	@$(call eco_require,$(ECO_DIR)/6_unfilled.gds,eco ECO=$(ECO))

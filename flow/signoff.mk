@@ -120,3 +120,21 @@ fill-setback-selftest: $(TILE_BUILD)/6_final.gds
 	    --expect Metal1,Metal2,Metal3,Metal4 > $(FILL_CHECK_DIR)/edge.txt
 	grep '^FAIL setback Metal2' $(FILL_CHECK_DIR)/edge.txt
 	@echo "fill-setback-selftest: the check failed on a fill shape moved to the tile's edge, as it must"
+
+# The tile's own densities, from the kit's density rules run alone on its GDS. The tile leaves Metal5 and the top
+# metals to the top, and its Metal2 to Metal4 are judged within the top's windows, so the rules' verdict here is
+# recorded, not required; the run must give every layer's figure.
+.PHONY: rot_tile-density
+KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+TILE_DENSITY_DIR := build/checks/fill/rot_tile_density
+DENSITY_THREADS := 2
+rot_tile-density: $(TILE_BUILD)/6_final.gds
+	@rm -rf $(TILE_DENSITY_DIR) && mkdir -p $(TILE_DENSITY_DIR)
+	-$(PYTHON) $(KIT_DRC_RUNNER) --path=$(abspath $<) --topcell=rot_tile --density_only \
+	    --density_thr=$(DENSITY_THREADS) --run_dir=$(abspath $(TILE_DENSITY_DIR))/run > $(TILE_DENSITY_DIR)/run.log 2>&1
+	@grep -ah 'Density % = ' $(TILE_DENSITY_DIR)/run/*_density.log | sed 's/.*: //' > $(TILE_DENSITY_DIR)/densities.txt
+	@for layer in Activ GatPoly Metal1 Metal2 Metal3 Metal4; do \
+	    grep -q "^$$layer *Density" $(TILE_DENSITY_DIR)/densities.txt || { echo "rot_tile-density: no figure for $$layer"; exit 1; }; \
+	done
+	@cat $(TILE_DENSITY_DIR)/densities.txt
+	@grep -a 'Violated rules' $(TILE_DENSITY_DIR)/run.log | sed 's/.*| //' || echo 'no density rule broken'

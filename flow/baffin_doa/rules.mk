@@ -155,10 +155,11 @@ $(TOP_BUILD)/6_unfilled.gds: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/merge_gds.py $
 # Fill in the GDS alone: Activ and GatPoly in the rows left free, metal around the tiles and memories and, on the
 # layers that they leave to the top, over them
 TOP_FILL_SETTINGS := $(TOP_FLOW)/fill.toml
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_unfilled.gds flow/common/fill.py $(TOP_FILL_SETTINGS)
+TOP_TILE_DEF ?= build/rot_tile/6_final.def
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_unfilled.gds flow/common/fill.py $(TOP_FILL_SETTINGS) $(TOP_TILE_DEF)
 	python3 flow/common/fill.py --gds $< --def $(TOP_BUILD)/6_final.def --top baffin_doa --lef $(TOP_TECH_LEF) \
 	    --lef $(TOP_CELL_LEF) $(foreach lef,$(TOP_MEMORY_LEFS) $(TOP_TILE_LEF),--lef $(lef)) --map $(TOP_LAYER_MAP) \
-	    --settings $(TOP_FILL_SETTINGS) --report $(TOP_BUILD)/reports/fill.txt --out $@ \
+	    --settings $(TOP_FILL_SETTINGS) --block-def rot_tile=$(TOP_TILE_DEF) --report $(TOP_BUILD)/reports/fill.txt --out $@ \
 	    > $(TOP_BUILD)/logs/fill.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/fill.log; exit 1; }
 
 # Picture of the final layout, drawn by OpenROAD without a display

@@ -231,6 +231,8 @@ def main() -> int:
     parser.add_argument("--settings", type=Path, required=True)
     parser.add_argument("--abstract", type=Path, help="the level's own abstract, whose OBS gaps are the lanes")
     parser.add_argument("--base-from", type=Path, help="take Activ and GatPoly fill from this filled GDS")
+    parser.add_argument("--block-def", action="append", default=[],
+                        help="NAME=DEF of a hardened block, whose clock wires the fill above it keeps clear of")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--report", type=Path)
     arguments = parser.parse_args()
@@ -281,6 +283,38 @@ def main() -> int:
     if routing_top is None:
         print(f"fill.py: no cell {arguments.top} in {arguments.def_file}", file=sys.stderr)
         return 1
+
+    # Clock wires by layer, the blocks' own included, for the keep-out on the layers above and below
+    metal_order = [layer["gds"] for name, layer in layers.items() if name not in DEVICE_LAYERS]
+    clocks: dict[int, kdb.Region] = {}
+    for number in metal_order:
+        index = routing.find_layer(number, 0)
+        clocks[number] = net_shapes(routing, routing_top, index, clock_names) if index is not None else kdb.Region()
+    for entry in arguments.block_def:
+        block_name, _, block_path = entry.partition("=")
+        block_def = Path(block_path)
+        if not block_def.is_file():
+            print(f"fill.py: {block_def} is missing", file=sys.stderr)
+            return 1
+        _, block_clock_names = def_nets(block_def)
+        block_routing = routed_nets(block_def, arguments.lef, arguments.map)
+        block_top = block_routing.cell(block_name)
+        if block_top is None:
+            print(f"fill.py: no cell {block_name} in {block_def}", file=sys.stderr)
+            return 1
+        placements = [trans for instance in top.each_inst() if instance.cell.name == block_name
+                      for trans in instance.cell_inst.each_trans()]
+        if not placements:
+            print(f"fill.py: no instance of {block_name} in {arguments.top}", file=sys.stderr)
+            return 1
+        for number in metal_order:
+            index = block_routing.find_layer(number, 0)
+            if index is None:
+                continue
+            wires = net_shapes(block_routing, block_top, index, block_clock_names)
+            for trans in placements:
+                clocks[number] += wires.transformed(trans)
+        log(f"{block_name}: clock wires of {len(block_clock_names)} nets at {len(placements)} places")
 
     obstructions = abstract_obstructions(arguments.abstract, dbu) if arguments.abstract else None
     filled: dict[str, kdb.Region] = {}
@@ -334,13 +368,18 @@ def main() -> int:
         drawn.merge()
         index = routing.find_layer(number, 0)
         supply = net_shapes(routing, routing_top, index, special_names) if index is not None else kdb.Region()
-        clock = net_shapes(routing, routing_top, index, clock_names) if index is not None else kdb.Region()
+        clock = clocks.get(number, kdb.Region())
+        position = metal_order.index(number)
+        beside = [metal_order[i] for i in (position - 1, position + 1) if 0 <= i < len(metal_order)]
         if layer.get("top_metal"):
             keepout = drawn.sized(round(spacing["top_metal"] / dbu))
         else:
             keepout = (drawn - supply).sized(round(layer.get("signal", spacing["signal"]) / dbu))
             keepout += supply.sized(round(spacing["supply"] / dbu))
             keepout += clock.sized(round(spacing["clock"] / dbu))
+        # No fill right above or below a clock wire, where it would add the most to the clock's capacitance
+        for other in beside:
+            keepout += clocks[other].sized(round(spacing["clock_shadow"] / dbu))
         allowed -= keepout
         log(f"{name}: {100 * allowed.area() * dbu * dbu / die_area:.1f}% of the outline open to fill")
         boxes = pattern_fill(allowed, [dict(pattern, layer=name) for pattern in layer["patterns"]], layout, dbu)
