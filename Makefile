@@ -181,6 +181,7 @@ rot_tile-clean:
 # The project's own netlist checks
 include flow/verify.mk
 include flow/checks.mk
+include flow/fill_timing.mk
 
 # Continuous-integration checks
 include flow/ci.mk

@@ -10,7 +10,7 @@ SIGNOFF_STEPS := \
     baffin_doa-final baffin_doa-pins baffin_doa-check baffin_doa-signoff \
     rot_tile-equivalence baffin_doa-equivalence four-state clock-gating \
     rot_tile-scan-shift baffin_doa-scan-shift rot_tile-spares baffin_doa-spares spares-selftest \
-    flat-timing power-ratios power-split handoff eco-base-selftest-top
+    flat-timing fill-check rot_tile-density fill-timing power-ratios power-split handoff eco-base-selftest-top
 
 signoff:
 	@failed=""; \

@@ -24,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-set removed 0
+set candidates {}
 foreach inst $fillers {
   set box [$inst getBBox]
   set x1 [expr {[$box xMin] - $clearance}]
@@ -47,8 +47,48 @@ foreach inst $fillers {
     }
   }
   if {!$near} {
-    odb::dbInst_destroy $inst
-    incr removed
+    lappend candidates $inst
+  }
+}
+
+# A free stretch of a row narrower than fill_zone_min_width keeps its fillers: between two cells it would leave
+# their NWells closer than NW.b allows, and it holds no Activ fill anyway.
+set min_width [ord::microns_to_dbu $fill_zone_min_width]
+array set by_row {}
+foreach inst $fillers {
+  set box [$inst getBBox]
+  lappend by_row([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+}
+array set candidate {}
+foreach inst $candidates {
+  set candidate($inst) 1
+}
+set removed 0
+foreach y [array names by_row] {
+  set run {}
+  set run_end ""
+  foreach entry [concat [lsort -integer -index 0 $by_row($y)] [list {{} {} {}}]] {
+    lassign $entry left right inst
+    if {$inst ne "" && [info exists candidate($inst)] && ($run eq "" || $left == $run_end)} {
+      if {$run eq ""} {
+        set run_start $left
+      }
+      lappend run $inst
+      set run_end $right
+      continue
+    }
+    if {$run ne "" && $run_end - $run_start >= $min_width} {
+      foreach filler $run {
+        odb::dbInst_destroy $filler
+        incr removed
+      }
+    }
+    set run {}
+    if {$inst ne "" && [info exists candidate($inst)]} {
+      set run [list $inst]
+      set run_start $left
+      set run_end $right
+    }
   }
 }
 utl::report "Fill zones: $removed of [llength $fillers] filler cells left out"

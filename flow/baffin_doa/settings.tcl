@@ -105,6 +105,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # Rows further than this from any other cell keep no filler cell, so that the large empty areas take Activ and
 # GatPoly fill shapes, which leak nothing and hold more Activ than a filler (fill_8 covers 0.29 of its area)
 set fill_zone_clearance 10.0
+set fill_zone_min_width 6.0
 
 # Scan
 set scan_chains {16 17 18 19}

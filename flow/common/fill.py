@@ -369,17 +369,18 @@ def main() -> int:
         index = routing.find_layer(number, 0)
         supply = net_shapes(routing, routing_top, index, special_names) if index is not None else kdb.Region()
         clock = clocks.get(number, kdb.Region())
-        position = metal_order.index(number)
-        beside = [metal_order[i] for i in (position - 1, position + 1) if 0 <= i < len(metal_order)]
         if layer.get("top_metal"):
             keepout = drawn.sized(round(spacing["top_metal"] / dbu))
         else:
             keepout = (drawn - supply).sized(round(layer.get("signal", spacing["signal"]) / dbu))
             keepout += supply.sized(round(spacing["supply"] / dbu))
             keepout += clock.sized(round(spacing["clock"] / dbu))
-        # No fill right above or below a clock wire, where it would add the most to the clock's capacitance
-        for other in beside:
-            keepout += clocks[other].sized(round(spacing["clock_shadow"] / dbu))
+        # No fill over or under a clock wire on any other layer, where it would add the most to the clock's
+        # capacitance. The thick top metals keep further off.
+        shadow = spacing["top_metal_clock_shadow"] if layer.get("top_metal") else spacing["clock_shadow"]
+        for other in metal_order:
+            if other != number:
+                keepout += clocks[other].sized(round(shadow / dbu))
         allowed -= keepout
         log(f"{name}: {100 * allowed.area() * dbu * dbu / die_area:.1f}% of the outline open to fill")
         boxes = pattern_fill(allowed, [dict(pattern, layer=name) for pattern in layer["patterns"]], layout, dbu)
