@@ -70,7 +70,9 @@ def main() -> int:
     result.create_cell(arguments.top).copy_tree(top)
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     temporary = arguments.out.with_suffix(".tmp.gds")
-    result.write(str(temporary))
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(str(temporary), options)
     temporary.replace(arguments.out)
 
     print(

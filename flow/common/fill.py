@@ -414,7 +414,10 @@ def main() -> int:
             cell.delete()
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     temporary = arguments.out.with_suffix(".tmp.gds")
-    layout.write(str(temporary))
+    # No time stamp in the library header, so that the same fill gives the same digest
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(temporary), options)
     temporary.replace(arguments.out)
     log(f"{arguments.out} written in {time.monotonic() - started:.0f} s")
     if arguments.report:
