@@ -409,3 +409,108 @@ covers each row, and no result of 2.0 is given here.
        resetting``), so the reset also acts at clock edges.
      - The twelve runs and the lock check on the RTL; the four-state reset
        simulation and equivalence on the 2.0 top's netlist.
+
+Release 2.1: filled layouts
+---------------------------
+
+Release 2.1 is release 2.0 with fill, so that the kit's density rules pass on
+the top's complete GDS. Rows 41 to 44 are the plan's four findings on the
+fill, and rows 45 to 48 come from our own reading of the fill stage and its
+first trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - Fill drawn up to a level's outline cannot see the wires of the level
+       above, which route to the outline at the least spacing: a top Metal2
+       wire 0.21 um outside a tile's edge would sit 0.21 um from the tile's
+       fill, against 0.42 um (MFil.c), and a chip's TopMetal1 wire beside the
+       block would break TM1Fil.c (3 um) the same way.
+     - high
+     - Each level's fill stays back from its own outline by 0.42 um on Metal1
+       to Metal5, 3.0 um on the top metals and 1.1 um on Activ and GatPoly.
+       The integration notes state the block's setback.
+     - The top's main DRC on the complete filled GDS with 0 markers, and
+       ``make fill-check``: the setback on both levels' GDS, which fails on
+       one fill shape moved to the tile's edge.
+   * - 42
+     - The plan's Activ figures were taken over the cells' drawn extent, not
+       their boundary, and its conclusion that empty rows and decaps were
+       both needed did not follow from them.
+     - medium
+     - Each layer's density was measured on release 2.0's GDS at both levels,
+       globally and in every window, maxima included, and split by what
+       gives it, before the fill was sized (specification, Fill).
+     - Run 044, then the density rules in the top's sign-off on its complete
+       GDS.
+   * - 43
+     - Decaps in every free row would be about 370,000 cells and 0.29 mW of
+       leakage, so idle power would rise from 7.537 to about 7.83 mW.
+     - medium
+     - The Activ comes from fill shapes in rows left without cells, which
+       leak nothing. No decap cell is placed. Standard-cell power at each
+       load may be at most 1% over release 2.0's figures (148.8, 46.4 and
+       7.61 mW).
+     - ``make power-ratios`` on the filled layouts, with both the grade's
+       limits and the 1% ceilings.
+   * - 44
+     - A later metal-only change could alter the Activ fill (another script
+       version, another keep-out) and still pass sign-off's frozen check,
+       which compares cells and places, and DRC, which accepts any fill.
+     - low
+     - The change stage copies the Activ and GatPoly fill from the release's
+       GDS and draws only the metal fill again. ``verify/eco/compare_base_layers.py``
+       compares every layer below Metal1, fill included, between a changed
+       GDS and the release's, which the patch names by its digest.
+     - The comparison in the metal-only trial on 2.1 (run 046), and its test
+       failing on one Activ fill shape moved by 1 um.
+   * - 45
+     - The tile's abstract leaves a lane from the edge to each signal pin,
+       and a top wire in a lane may run at its edge, the obstruction's edge,
+       at the least spacing. Fill drawn up to that edge would sit 0.21 um
+       from the top's wire.
+     - high
+     - The tile's fill stays inside the abstract's obstructions shrunk by the
+       same 0.42 um setback.
+     - The top's main DRC on the complete filled GDS with 0 markers (MFil.c
+       between the levels).
+   * - 46
+     - Sign-off extracts the layout database, which holds no fill, so every
+       sign-off slack is timed without it, and the top's Metal5 fill over a
+       tile's Metal4 is in neither level's extraction.
+     - high
+     - Fill keeps 1.0 um from signal wires and 2.0 um from clock nets on
+       their own layer, and 1.0 um clear of clock wires on every other layer
+       (3.0 um on the top metals), the tiles' clock wires included under the
+       top's Metal5. ``make fill-timing`` extracts each level with its fill as
+       grounded metal, the tile with the top's Metal5 fill above it too, and
+       times the tile and the flat design with it. With the clearance on the
+       next layers only, the flat skew came to 0.726 ns against 0.7 (run 045).
+     - ``make fill-timing`` (runs 045 and 047), which fails on any negative
+       slack or a clock figure over its limit.
+   * - 47
+     - At 1.0 um from signal wires the tile's Metal2 reached only 16% and its
+       Metal3 18%, because via landings leave few gaps that wide, and a window
+       mostly over a tile must hold 25%.
+     - medium
+     - The tile's Metal2 and Metal3 fill follows the open area and comes to
+       0.6 um of signal wires.
+     - The tile's own densities from the kit's rules (``make rot_tile-density``)
+       and the top's windows in its sign-off's density rules.
+   * - 48
+     - The kit's extra rules check the fill's own width and space (MFil.a1
+       1.0 um, MFil.b 0.42 um), which the main rules do not. Fill that
+       follows the open area left necks and corners below both in the first
+       tile trial (347 and 110 markers on Metal2).
+     - medium
+     - The stage leaves out every fill shape that breaks a width or space
+       rule among the fill shapes, and reports how many.
+     - The tile's sign-off DRC, which runs the extra rules, and the top's
+       extra-rules run on its complete GDS (run 048).

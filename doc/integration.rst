@@ -598,6 +598,125 @@ other level's from its own release run, into ``build/eco/NAME/flat``. None
 of these targets starts the layout flow: a missing input stops them with the
 name of the target that makes it.
 
+Release 2.1: filled layouts
+---------------------------
+
+Release 2.1 is release 2.0 with fill. The function, the netlists, the clock,
+the constraints, the outline, the pins, the supply grid and the SRAMs'
+placement are release 2.0's, so it takes the same place in the SoC's
+floorplan. What changed is what sits in the space the logic leaves: the
+top's rows carry no filler cell where no other cell lies within 10 um, and
+both levels' GDS carry Activ, GatPoly and metal fill shapes on the kit's
+filler datatype (22).
+
+The block is delivered filled, as a hard macro whose area the chip's fill
+must not enter. The kit's density rules pass on the block's complete GDS by
+itself, in every 800 x 800 um window as the kit's deck steps them from the
+block's lower left corner. The chip's fill step should take the block's
+outline as a fill keep-out on every layer, TopMetal1 and TopMetal2 included.
+
+The fill stays back from the block's outline by the kit's fill-to-metal
+spacing: 0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1 and TopMetal2, and
+1.1 um for Activ and GatPoly fill. A chip wire that runs up to the outline at
+the least spacing therefore keeps the spacing to the block's fill, and the
+chip's own fill must keep its spacing to the block's metal as usual.
+
+The timing views (Liberty, SPEF and the sign-off figures) are extracted from
+the layout database, which holds no fill, so none of them includes it. The
+fill keeps 1.0 um from signal wires and 2.0 um from clock nets, and no fill
+comes within 1.0 um of a clock wire on another layer (3.0 um on the top
+metals). ``make fill-timing`` extracts both levels again with their fill as
+grounded metal, an upper estimate of floating fill, and times the tile and
+the flat design with it, which is how the margins below were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ns)
+     - Without fill
+     - With fill
+     - Limit
+   * - Flat setup, func, slow
+     - +0.273
+     - +0.181
+     - 0
+   * - Flat hold, fast, func and shift
+     - +0.062
+     - +0.077
+     - 0
+   * - Flat skew, slow
+     - 0.659
+     - 0.683
+     - 0.7
+   * - Latest insertion, slow
+     - 3.672
+     - 3.701
+     - 4.6
+
+The block's densities with fill, from its release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Whole block
+     - Least window
+     - Most window
+   * - Activ
+     - 38.0%
+     - 34.8%
+     - 41.5%
+   * - GatPoly
+     - 18.4%
+     - 13.6%
+     - 22.2%
+   * - Metal1
+     - 44.1%
+     - 38.2%
+     - 50.0%
+   * - Metal2
+     - 41.0%
+     - 27.9%
+     - 54.9%
+   * - Metal3
+     - 40.4%
+     - 28.8%
+     - 53.8%
+   * - Metal4
+     - 37.7%
+     - 30.5%
+     - 44.8%
+   * - Metal5
+     - 40.1%
+     - 29.6%
+     - 47.6%
+   * - TopMetal1
+     - 30.1%
+     - 21.5%
+     - 38.7%
+   * - TopMetal2
+     - 27.4%
+     - 20.6%
+     - 34.2%
+
+A window of the chip that overlaps the block only in part sees the block's
+own figures over that part. The block's windows start at its lower left
+corner, so a chip whose windows fall elsewhere should expect figures within
+a few points of the least and most given here.
+
+Standard-cell power does not change with fill, since no decap cell is placed
+and the fill shapes are not connected (see Release 2.0 for the figures,
+and the README for release 2.1's).
+
+The metal-only change stage works on 2.1 as on earlier releases, with two
+additions. A patch names the digest of the filled GDS (``base_gds``) besides
+that of the routed DEF. The change's metal fill is drawn again around its
+wires, while its Activ and GatPoly fill is copied from the release's GDS, and
+``make eco`` compares every layer below Metal1 with the release's GDS and
+fails on any difference.
+
 Release 2.0: the 125 MHz grade
 ------------------------------
 

@@ -1419,3 +1419,290 @@ From release 2.0 the counter mode is ordinary RTL in the receiver
 (``u_receiver``), with its flop behind its own clock gate (``u_mode_gate``),
 and it is synthesized, placed and tested with the rest of the top. The spare
 groups of both levels are placed unused again.
+
+Fill
+----
+
+From release 2.1 both levels are filled, so that the kit's density rules pass
+on the top's complete GDS, tiles and memories in it. The block is a hard
+macro that the chip's own fill does not enter. Fill is drawn after routing,
+in the GDS alone, as shapes on the kit's filler datatype (22) in each level's
+own top cell. The layout database and its DEF hold no fill, so the router,
+the extraction and the hand-off views never see it (see Timing with fill
+below). The stage is ``flow/common/fill.py``, with its settings in
+``flow/rot_tile/fill.toml`` and ``flow/baffin_doa/fill.toml``.
+
+The rules are those of the kit's density deck:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Layer
+     - Whole die
+     - Any 800 x 800 um window
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly
+     - at least 15%
+     -
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%
+   * - TopMetal1, TopMetal2
+     - 25% to 70%
+     -
+
+What each level fills
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Layer
+     - ``rot_tile``
+     - ``baffin_doa``
+   * - Activ, GatPoly
+     - none: the rows are full of cells
+     - in the rows left without cells and in the channels, 1.2 um clear of
+       every cell
+   * - Metal1 to Metal4
+     - inside the outline, under the abstract's obstructions only, so never
+       in a lane to a signal pin
+     - outside the tiles and memories
+   * - Metal5
+     - none (the top's layer)
+     - everywhere, over the tiles and memories too
+   * - TopMetal1, TopMetal2
+     - none
+     - everywhere between the grid's straps
+
+The top's rows take no filler cell where no other cell lies within 10 um
+(``fill_zone_clearance``), which leaves 168,859 of its 240,718 filler cells
+out. A plain filler holds Activ on 0.16 (fill_1) to 0.29 (fill_8) of its
+area, while the Activ fill pattern holds 0.46 and leaks nothing. No decap
+cell is used: the Activ comes from fill shapes, the sign-off IR drop passes
+without them, and each decap_8 would leak about 0.79 nW.
+
+Shapes
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Layer
+     - Pattern
+     - Kit rules kept
+   * - Activ
+     - 3.4 x 3.4 um squares on a 5.0 um pitch
+     - width 1 to 5 um, space 0.42 um; 0.42 um from Activ, 1.1 um from
+       Cont and GatPoly, 1.0 um from NWell
+   * - GatPoly
+     - a 3.4 x 0.7 um bar in the channel above each Activ square, 0.45 um
+       from the squares, so that no GatPoly crosses Activ fill
+     - width 0.7 to 5 um, space 0.8 um; 1.1 um from Activ, GatPoly, Cont,
+       pSD and NWell
+   * - Metal1 to Metal4 (tile)
+     - Metal1 and Metal4: 4 x 2 (Metal1) or 4 x 4 um squares on a 5.2 um
+       pitch, then 2 and 1.5 um squares in what is left; Metal2 and Metal3:
+       the open area itself, cut into pieces of at most 5 x 5 um, 0.6 um
+       apart
+     - width 1 to 5 um, space 0.42 um, 0.42 um from metal
+   * - Metal1 to Metal3 (top)
+     - the open area cut into pieces of at most 5 x 5 um, 0.8 um (Metal1)
+       or 1.0 um apart
+     - as above
+   * - Metal4, Metal5 (top)
+     - 4 x 4 um (Metal4) or 3.6 x 3.6 um (Metal5) squares on a 5.2 um
+       pitch, then 2 um squares
+     - as above
+   * - TopMetal1, TopMetal2
+     - 6 x 6 um squares on a 9.1 um pitch, a column in each gap between
+       two straps
+     - width 5 to 10 um, space 3 um, 3 um from metal
+
+Fill shapes that would break a width or space rule among themselves are left
+out, and the stage reports how many.
+
+Spacing from the wires
+~~~~~~~~~~~~~~~~~~~~~~
+
+Fill is floating metal, so it adds capacitance to the wires beside, above and
+below it. The kit's extraction figures put the coupling of a Metal2 wire to
+metal beside it at about 230 aF/um at the least spacing (0.21 um), 47 aF/um
+at 1.0 um and 23 aF/um at 2.0 um. We keep fill 1.0 um from signal wires and
+from the metal inside cells, where it couples a fifth of what a neighbouring
+wire does, and 2.0 um from clock nets, a tenth. On every other layer no
+fill comes within 1.0 um of a clock wire's outline, and the thick top metals
+keep 3.0 um, because a plate over or under a wire adds more than anything
+beside it (about 100 aF/um). The top's fill keeps the same clearance from
+the tiles' clock wires. Supply
+rails and straps switch nothing, so fill comes to 0.5 um of them, which lets
+a 2.3 um strip of Metal1 fill run between two rails of an empty row.
+
+The tile's Metal2 and Metal3 are the exception. Their via landings over the
+cells leave few gaps of 1 um on each side of a wire, and at 1.0 um the
+tile's Metal2 only reached 16%, below the 25% that a window mostly over a
+tile must hold. Fill there comes to 0.6 um of signal wires (about 70 aF/um
+on Metal2), and the timing with fill covers it.
+
+Setback
+~~~~~~~
+
+Each level's fill stays back from its own outline by the kit's fill-to-metal
+spacing, because the level above routes up to the outline at its least
+spacing and cannot see the fill: 0.42 um on Metal1 to Metal5, 3.0 um on
+TopMetal1 and TopMetal2, and 1.1 um on Activ and GatPoly. A top wire at
+0.21 um outside a tile's edge then still keeps 0.63 um from the tile's fill.
+The tile's fill also keeps 0.42 um from the edges of the lanes that its
+abstract leaves to each signal pin, since a top wire in a lane may run at the
+lane's edge. ``make fill-check`` checks the setback on both levels and fails
+on a fill shape moved to the tile's edge.
+
+Densities
+~~~~~~~~~
+
+The figures after fill, measured with ``verify/density/measure_density.py``
+as the kit's deck forms each layer (runs 045 and 047), in percent. The tile's
+are its own GDS alone, where it leaves Metal5 and the top metals to the top
+and its Metal2 to Metal4 stay below 35%. They are judged within the top's
+windows, in which every tile lies with the top's denser fill around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Layer
+     - Top, whole die
+     - Top, least window
+     - Top, most window
+     - Tile alone
+     - Before fill (top)
+   * - Activ
+     - 38.01
+     - 34.79
+     - 41.51
+     - 37.11
+     - 32.20
+   * - GatPoly
+     - 18.36
+     - 13.63
+     - 22.21
+     - 22.55
+     - 26.75
+   * - Metal1
+     - 44.11
+     - 38.16
+     - 49.99
+     - 37.68
+     - 23.05
+   * - Metal2
+     - 40.97
+     - 27.94
+     - 54.86
+     - 27.03
+     - 8.58
+   * - Metal3
+     - 40.37
+     - 28.76
+     - 53.82
+     - 28.50
+     - 11.34
+   * - Metal4
+     - 37.71
+     - 30.54
+     - 44.80
+     - 32.09
+     - 10.25
+   * - Metal5
+     - 40.12
+     - 29.55
+     - 47.63
+     - 0
+     - 13.29
+   * - TopMetal1
+     - 30.14
+     - 21.52
+     - 38.68
+     - 0
+     - 14.15
+   * - TopMetal2
+     - 27.44
+     - 20.64
+     - 34.21
+     - 0
+     - 10.34
+
+GatPoly falls with fill, because the plain fillers that the empty rows give
+up held more GatPoly than the bars that replace them. It has a global rule
+only. The top metals have no window rule either, so their least windows are
+given for information.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Sign-off extracts the layout database, which holds no fill, so its slacks
+are those of the wires alone. We checked this. A tile GDS with fill boxes
+drawn 1.0 um beside ``net1458`` gave the same SPEF in sign-off's timing
+group as the plain GDS (85.609 fF at the slow corner in both), and the
+extractor that sign-off uses ignores fill shapes even in the database (run
+045).
+
+``make fill-timing`` therefore adds each level's fill back into its database
+as the wires of one grounded net, extracts it with sign-off's rules and
+corner scaling, and times the tile alone and the top flat with both tiles'
+and top's parasitics, in both modes at the slow and fast corners. The tile is
+extracted with the top's Metal5 fill over all four of its placements above
+its Metal4, so the fill of neither level is left out. Grounded fill couples
+more than floating fill, so the figures are an upper estimate. On release
+2.1 the fill adds 7.8% to the tile's net capacitance and 10% to the top's, and
+3.2% to the clock nets of each. The check fails on a negative slack or a
+clock figure over its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ns)
+     - Without fill
+     - With fill
+     - Limit
+   * - Flat setup, func, slow
+     - +0.273
+     - +0.181
+     - 0
+   * - Flat hold, func, fast
+     - +0.062
+     - +0.077
+     - 0
+   * - Flat hold, shift, fast
+     - +0.077
+     - +0.077
+     - 0
+   * - Tile hold, fast
+     - +0.028
+     - +0.042
+     - 0
+   * - Flat skew, slow
+     - 0.659
+     - 0.683
+     - 0.7
+   * - Latest insertion, slow
+     - 3.672
+     - 3.701
+     - 4.6
+   * - Neighbouring tiles, slow
+     - 0.145
+     - 0.144
+     - 0.2
+
+Hold improves, since the fill slows the data more than the clock. The flat
+skew is the tightest figure. With the clearance over and under clock wires
+on the next layer only, it read 0.726 ns, which is why every layer keeps off
+clock wires and the top metals keep 3 um. The tile's setup in this session
+reads 0.620 ns without fill against sign-off's 0.787 ns, because the layout
+tool's timer takes an output's reference pin differently, so the tile's
+setup with fill is compared with the same session's plain figure.

@@ -1,7 +1,7 @@
 # Trial change of the top's 2.1 layout: spare group 11, in the receiver
 level baffin_doa
-base ea06ed0290b839045318d36dc368dd28
-base_gds cda8459770df05a41f7f460ee5798d63
+base ae1698223df32dabc577340182ef15f3
+base_gds a81b1e4363932979b75cc6b3279b9d2e
 block rot_tile e9a1b96f107a38c61d019033a211128d
 use spare_11_buf_8 sg13g2_buf_8
 use spare_11_nand2_a sg13g2_nand2_1
