@@ -479,6 +479,10 @@ comments:
    * - ``base DIGEST``
      - MD5 of the routed DEF that the patch was written for, once in every
        patch; the stage refuses any other layout
+   * - ``base_gds DIGEST``
+     - MD5 of the filled GDS of that layout (from release 2.1), once in every
+       patch; the stage refuses another, and the change's base layers are
+       compared with this file
    * - ``block NAME DIGEST``
      - MD5 of the routed DEF of a hardened block that the change keeps; the
        stage refuses another, and keeps the block's DEF and GDS digests for
