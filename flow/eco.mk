@@ -385,3 +385,17 @@ eco-antenna-strict: $(ANTENNA_STRICT_DIR)/strict.drc
 	    -rd report=$(abspath $(ECO_DECKS))/antenna_strict.lyrdb -rd threads=$(ANTENNA_THREADS) \
 	    > $(ECO_DECKS)/antenna_strict.log 2>&1
 	$(PYTHON) verify/antenna/antenna_report.py $(ECO_DECKS)/antenna_strict.lyrdb
+
+# The comparison must fail on a change that moves one Activ fill shape by 1 um: here a copy of the change's GDS
+.PHONY: eco-base-layers-selftest
+eco-base-layers-selftest:
+	@$(eco_check_patch)
+	@$(call eco_require,$(ECO_DIR)/6_final.gds,eco ECO=$(ECO))
+	@$(PYTHON) verify/fill/move_fill.py $(ECO_DIR)/6_final.gds $(ECO_DIR)/activ_moved.gds --top $(ECO_LEVEL) --layer 1 --by 1.0
+	@if $(PYTHON) verify/eco/compare_base_layers.py --release $(ECO_COPY)/6_final.gds \
+	    --release-md5 $$(sed -n 's/^[[:space:]]*base_gds[[:space:]]\{1,\}\([0-9a-f]\{32\}\).*/\1/p' $(ECO)) \
+	    --changed $(ECO_DIR)/activ_moved.gds --top $(ECO_LEVEL) > $(ECO_DIR)/reports/base_layers_selftest.txt 2>&1; \
+	then echo 'eco-base-layers-selftest: the comparison took a moved Activ fill shape'; exit 1; fi
+	@grep '^FAIL base layers' $(ECO_DIR)/reports/base_layers_selftest.txt
+	@rm -f $(ECO_DIR)/activ_moved.gds
+	@echo 'eco-base-layers-selftest: the comparison failed on one Activ fill shape moved by 1 um, as it must'
