@@ -246,6 +246,15 @@ eco-flat:
 	@$(eco_check_patch)
 	@$(MAKE) --no-print-directory flat-timing $(ECO_FLAT.$(ECO_LEVEL)) FLAT_BUILD=$(ECO_DIR)/flat
 
+# Timing with fill on the changed layout, whose wires and fill differ from the release's
+ECO_FILL_GDS.rot_tile := FILL_TILE_GDS=$(ECO_DIR)/6_final.gds
+ECO_FILL_GDS.baffin_doa := FILL_TOP_GDS=$(ECO_DIR)/6_final.gds
+.PHONY: eco-fill-timing
+eco-fill-timing:
+	@$(eco_check_patch)
+	@$(MAKE) --no-print-directory fill-timing $(ECO_FLAT.$(ECO_LEVEL)) $(ECO_FILL_GDS.$(ECO_LEVEL)) \
+	    FILL_BUILD=$(ECO_DIR)/fill_timing
+
 # Equivalence of the changed netlist and the RTL, as the level's own check runs it
 ifneq ($(ECO_FINAL.$(ECO_LEVEL)),)
 ECO_NETLIST := $(VERIFY_BUILD)/netlists/eco/$(ECO_NAME).v
@@ -267,7 +276,7 @@ endif
 ECO_CHECKS_VARS = VERIFY_BUILD=$(ECO_DIR)/verify VERIFY_TOP_FLOW=$(ECO_DIR) VERIFY_TOP_STITCHED=6_final \
     VERIFY_TILE_STITCHED=12_final VERIFY_TOP_CHAINS=$(ECO_DIR)/reports/scan_chains.txt \
     CHECKS_TOP_SIGNOFF=$(ECO_SIGNOFF) CHECKS_BUILD=$(ECO_DIR)/checks
-ECO_CHECKS := eco-equivalence eco-scan-shift eco-four-state eco-clock-gating eco-spares eco-flat eco-power \
+ECO_CHECKS := eco-equivalence eco-scan-shift eco-four-state eco-clock-gating eco-spares eco-flat eco-fill-timing eco-power \
     eco-handoff
 
 .PHONY: eco-checks eco-chains eco-scan-shift eco-four-state eco-clock-gating eco-spares eco-power eco-handoff
