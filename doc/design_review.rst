@@ -415,8 +415,8 @@ Release 2.1: filled layouts
 
 Release 2.1 is release 2.0 with fill, so that the kit's density rules pass on
 the top's complete GDS. Rows 41 to 44 are the plan's four findings on the
-fill, and rows 45 to 48 come from our own reading of the fill stage and its
-first trials.
+fill, and rows 45 to 49 come from our own reading of the fill stage, its
+first trials and the metal-only trial on 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -514,3 +514,13 @@ first trials.
        rule among the fill shapes, and reports how many.
      - The tile's sign-off DRC, which runs the extra rules, and the top's
        extra-rules run on its complete GDS (run 048).
+   * - 49
+     - A metal-only change that clocks a spare flop through its group's gate
+       below a leaf puts that flop later than any other, and the fill adds to
+       the clock's delay. The 2.1 trial read 0.684 ns of flat skew without
+       fill and 0.705 ns with it, against 0.7 ns.
+     - medium
+     - A change is timed with its fill too (``make eco-fill-timing``, among
+       the change's checks), and a change that clocks a spare flop must keep
+       the skew with fill, for example by taking a leaf with less insertion.
+     - Run 046, where the trial fails that check and is not released.
