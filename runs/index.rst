@@ -470,3 +470,53 @@ the adjusted capacity. Area is standard-cell area.
      - 0, density 13 rules
      -
      - decks on 2.0
+   * - 044
+     - both
+     - release 2.0's GDS measured
+     -
+     -
+     -
+     -
+     -
+     -
+     - densities before fill
+   * - 045
+     - both
+     - fill trials 1 to 7
+     - +0.181 with fill (flat)
+     -
+     - +0.077 with fill (flat)
+     -
+     - 0, density passes
+     - 443,984 / 462,414
+     - fill trials
+   * - 046
+     - top
+     - metal-only trial on 2.1
+     - +0.285
+     - 0
+     - +0.062
+     -
+     - 0, density passes
+     - 462,414
+     - trial change
+   * - 047
+     - both
+     - release 2.1, 1b7d6b3
+     - +0.787 / +0.288
+     - 0 / 0
+     - +0.029 / +0.062
+     -
+     - 0 / 0, density passes
+     - 443,984 / 462,414
+     - release 2.1
+   * - 048
+     - both
+     - extra DRC, stricter antenna on 2.1
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - decks on 2.1
