@@ -658,7 +658,9 @@ the flat design with it, which is how the margins below were shown:
      - 3.701
      - 4.6
 
-The block's densities with fill, from its release run:
+The block's densities with fill, measured on the fill that release 2.1
+builds (run 045, trial 7); the release run's sign-off ran the kit's density
+rules on its GDS and they passed (run 047):
 
 .. list-table::
    :header-rows: 1
@@ -720,6 +722,12 @@ that of the routed DEF. The change's metal fill is drawn again around its
 wires, while its Activ and GatPoly fill is copied from the release's GDS, and
 ``make eco`` compares every layer below Metal1 with the release's GDS and
 fails on any difference.
+
+A change is also timed with its fill (``make eco-fill-timing``, among the
+change's checks). A change that clocks a spare flop through its group's
+gate puts that flop later than any other: the trial on 2.1 (run 046) read
+a flat skew of 0.684 ns without fill and 0.705 ns with it, against 0.7 ns,
+and was not released. Such a change should take a leaf with less insertion.
 
 Release 2.0: the 125 MHz grade
 ------------------------------
