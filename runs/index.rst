@@ -520,3 +520,13 @@ the adjusted capacity. Area is standard-cell area.
      - 0
      -
      - decks on 2.1
+   * - 049
+     - both
+     - release 2.1 repeated, 1b7d6b3
+     - +0.787 / +0.288
+     - 0 / 0
+     - +0.029 / +0.062
+     -
+     - 0 / 0, density passes
+     - 443,984 / 462,414
+     - release 2.1 repeated
