@@ -1,4 +1,4 @@
-# Trial change of the top's 1.2 layout (eco/trial_top.eco), against the release layout
+# Trial change of the top's 2.1 layout (eco/trial_top.eco), against the release layout
 include = "signoff/baffin_doa.toml"
 
 # make eco-signoff sets layout to the change's folder (build/eco/trial_top) and release to the copy of the
