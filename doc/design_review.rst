@@ -523,4 +523,7 @@ first trials and the metal-only trial on 2.1.
      - A change is timed with its fill too (``make eco-fill-timing``, among
        the change's checks), and a change that clocks a spare flop must keep
        the skew with fill, for example by taking a leaf with less insertion.
-     - Run 046, where the trial fails that check and is not released.
+     - Run 046, where the trial fails that check and is not released; run
+       050, where the same trial with its gate on a leaf whose loads arrive
+       0.077 ns earlier passes it (flat skew 0.683 ns with fill, the
+       release's).

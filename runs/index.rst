@@ -530,3 +530,13 @@ the adjusted capacity. Area is standard-cell area.
      - 0 / 0, density passes
      - 443,984 / 462,414
      - release 2.1 repeated
+   * - 050
+     - top
+     - metal-only trial on 2.1, earlier leaf
+     - +0.291
+     - 0
+     - +0.062
+     -
+     - 0, density passes
+     - 462,414
+     - trial change
