@@ -1354,6 +1354,14 @@ function needs one, its reset to the level's reset net. The leaf net takes one
 clock pin more (about 5 fF), which moves the arrival at its registers by a
 few picoseconds.
 
+The spare flip-flop then sits one gate below the leaf, about 0.2 ns behind
+the leaf's own registers, and on a late leaf it becomes the latest clock pin.
+On the filled layout the nearest leaf put it 5 ps beyond the skew
+limit with fill (run 046), and a leaf 45 um away whose registers arrive
+0.077 ns earlier kept the release's skew (run 050). An ECO therefore takes
+the nearest leaf among those that keep the flat skew with fill, which
+``make eco-fill-timing`` shows.
+
 The spare cells and their nets carry dont_touch from the moment they are
 placed, which keeps them from repair, buffer removal, resizing and hold
 buffering. Filler goes only into the sites left free around them.
