@@ -729,8 +729,9 @@ gate puts that flop later than any other: the trial on 2.1 (run 046) read
 a flat skew of 0.684 ns without fill and 0.705 ns with it, against 0.7 ns.
 Such a change should choose its leaf by arrival as well as by distance:
 the same trial with the gate on a leaf whose loads arrive 0.077 ns earlier
-kept the release's skew, 0.683 ns with fill, and passed every check of the
-change (run 050). Neither trial is released.
+kept the release's skew, 0.683 ns with fill, and passed the change's
+sign-off groups, the extra decks and every check of ``make eco-checks``
+(run 050). Neither trial is released.
 
 Release 2.0: the 125 MHz grade
 ------------------------------
