@@ -75,9 +75,85 @@ module baffin_doa
     );
   end
 
+  // Tiles' clocks
+  // Each tile's clock passes a clock gate at the tile's tap. All four gates take
+  // the scheduler's one decision, each through an enable register of its own
+  // beside the gate, so the long wire from the scheduler is a full-cycle path
+  // between registers. The registers open the gates in reset; the test enable
+  // opens them in shift and capture. The kit's gate is instantiated here
+  // without the clock_gate wrapper, so that its pins have the same names in
+  // the RTL and in every netlist.
+  logic tiles_awake;
+  logic wave_allocate;
+  logic tile0_clock_enable;
+  logic tile1_clock_enable;
+  logic tile2_clock_enable;
+  logic tile3_clock_enable;
+  logic [3:0] tile_clk;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      tile0_clock_enable <= 1'b1;
+    end else begin
+      tile0_clock_enable <= tiles_awake;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      tile1_clock_enable <= 1'b1;
+    end else begin
+      tile1_clock_enable <= tiles_awake;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      tile2_clock_enable <= 1'b1;
+    end else begin
+      tile2_clock_enable <= tiles_awake;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      tile3_clock_enable <= 1'b1;
+    end else begin
+      tile3_clock_enable <= tiles_awake;
+    end
+  end
+
+  sg13g2_slgcp_1 u_tile0_clock_gate (
+    .CLK (clk),
+    .GATE(tile0_clock_enable),
+    .SCE (test_mode),
+    .GCLK(tile_clk[0])
+  );
+
+  sg13g2_slgcp_1 u_tile1_clock_gate (
+    .CLK (clk),
+    .GATE(tile1_clock_enable),
+    .SCE (test_mode),
+    .GCLK(tile_clk[1])
+  );
+
+  sg13g2_slgcp_1 u_tile2_clock_gate (
+    .CLK (clk),
+    .GATE(tile2_clock_enable),
+    .SCE (test_mode),
+    .GCLK(tile_clk[2])
+  );
+
+  sg13g2_slgcp_1 u_tile3_clock_gate (
+    .CLK (clk),
+    .GATE(tile3_clock_enable),
+    .SCE (test_mode),
+    .GCLK(tile_clk[3])
+  );
+
   // Tiles
   rot_tile u_tile0 (
-    .clk                    (clk),
+    .clk                    (tile_clk[0]),
     .rst_n                  (rst_sync_n),
     .tile_index             (2'd0),
     .eastward_in_tag_valid  (east_tag_valid[0]),
@@ -111,7 +187,7 @@ module baffin_doa
   );
 
   rot_tile u_tile1 (
-    .clk                    (clk),
+    .clk                    (tile_clk[1]),
     .rst_n                  (rst_sync_n),
     .tile_index             (2'd1),
     .eastward_in_tag_valid  (east_tag_valid[1]),
@@ -145,7 +221,7 @@ module baffin_doa
   );
 
   rot_tile u_tile2 (
-    .clk                    (clk),
+    .clk                    (tile_clk[2]),
     .rst_n                  (rst_sync_n),
     .tile_index             (2'd2),
     .eastward_in_tag_valid  (east_tag_valid[2]),
@@ -179,7 +255,7 @@ module baffin_doa
   );
 
   rot_tile u_tile3 (
-    .clk                    (clk),
+    .clk                    (tile_clk[3]),
     .rst_n                  (rst_sync_n),
     .tile_index             (2'd3),
     .eastward_in_tag_valid  (east_tag_valid[3]),
@@ -257,7 +333,8 @@ module baffin_doa
     .write_tag     (write_tag),
     .write_grant   (write_grant),
     .free_pointer  (free_pointer),
-    .tag_pop       (head_pop)
+    .tag_pop       (head_pop),
+    .wave_allocate (wave_allocate)
   );
 
   input_queue u_input_queue (
@@ -321,7 +398,9 @@ module baffin_doa
     .issue_cell              (issue_cell),
     .issue_shift             (issue_shift),
     .issue_noise             (issue_noise),
-    .slot_free               (slot_free)
+    .slot_free               (slot_free),
+    .wave_allocate           (wave_allocate),
+    .tiles_awake             (tiles_awake)
   );
 
   // Snapshot feed into tile 0

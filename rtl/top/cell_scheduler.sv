@@ -33,7 +33,10 @@ module cell_scheduler
   output logic [2:0]  issue_shift,
   output logic [19:0] issue_noise,
 
-  input  logic        slot_free
+  input  logic        slot_free,
+
+  input  logic        wave_allocate,
+  output logic        tiles_awake
 );
 
   localparam int HISTORY = SPACING_SLOTS - 1;
@@ -278,6 +281,69 @@ module cell_scheduler
 
   assign head_pop = issue | apply;
 
+  // Tiles' clocks
+  // The tiles' clocks run while a snapshot or readout is queued, from the
+  // cycle in which the receiver allocates its tag, and for TILE_DRAIN cycles
+  // after each issue. A wave's eight rows take ROW_DELAY cycles each, and the
+  // last row's sequence clock in tile 0 closes six edges later: the last edge
+  // that changes a tile register is the issue's edge plus 8 x ROW_DELAY + 6,
+  // after the wave's last write-back, residual and readout word and after
+  // every unit clock of the tiles has drained. The two edges of the enable
+  // path come off that. The decision is
+  // registered only in the slot's cycle SLOT_CYCLES - 2, and two more edges
+  // (the enable registers beside the gates and the gates' latches) bring it to
+  // the tiles, so their clocks start with the edge that ends a slot's cycle 0
+  // and stop after the edge that ends a cycle SLOT_CYCLES - 1: every stop
+  // removes whole slots and the tiles' frame phase stays in step. The gates
+  // stay open in reset and for TILE_SETTLE cycles after its release.
+  localparam int TILE_DRAIN = 8 * ROW_DELAY + 6 - 2;
+  localparam int TILE_SETTLE = SLOT_CYCLES;
+  localparam int DRAIN_BITS = $clog2(TILE_DRAIN + 1);
+
+  logic [6:0]            waves_queued;
+  logic [DRAIN_BITS-1:0] drain;
+  logic                  wake;
+  logic                  wake_clk;
+  logic                  awake_clk;
+
+  assign wake = wave_allocate | (waves_queued != 7'd0) | (drain != DRAIN_BITS'(0));
+
+  clock_gate u_wake_gate (
+    .clk      (clk),
+    .enable   (wave_allocate | issue | (drain != DRAIN_BITS'(0)) | resetting),
+    .test_mode(test_mode),
+    .gated_clk(wake_clk)
+  );
+
+  always_ff @(posedge wake_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waves_queued <= 7'd0;
+      drain        <= DRAIN_BITS'(TILE_SETTLE);
+    end else begin
+      waves_queued <= waves_queued + 7'(wave_allocate) - 7'(issue);
+      if (issue) begin
+        drain <= DRAIN_BITS'(TILE_DRAIN);
+      end else if (drain != DRAIN_BITS'(0)) begin
+        drain <= drain - DRAIN_BITS'(1);
+      end
+    end
+  end
+
+  clock_gate u_awake_gate (
+    .clk      (clk),
+    .enable   ((phase == 4'(SLOT_CYCLES - 2)) | resetting),
+    .test_mode(test_mode),
+    .gated_clk(awake_clk)
+  );
+
+  always_ff @(posedge awake_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tiles_awake <= 1'b1;
+    end else begin
+      tiles_awake <= wake;
+    end
+  end
+
   // Spacing, checked on the slot clock against the issues themselves
   for (genvar k = 1; k < SPACING_SLOTS; k++) begin : g_spacing_check
     spacing_kept : assert property (@(posedge history_clk) disable iff (!rst_n)
@@ -291,6 +357,8 @@ module cell_scheduler
 
   issue_on_boundary    : assert property (@(posedge clk) disable iff (!rst_n) issue |-> phase == 4'(SLOT_CYCLES - 1));
   slot_available  : assert property (@(posedge clk) disable iff (!rst_n) (issue && issue_readout) |-> slots_busy < 4'(PACKET_SLOTS));
+  waves_bounded   : assert property (@(posedge clk) disable iff (!rst_n) waves_queued <= 7'd64);
+  issue_awake     : assert property (@(posedge clk) disable iff (!rst_n) issue |-> tiles_awake);
   slot_accounting : assert property (@(posedge clk) disable iff (!rst_n) slot_free |-> slots_busy != 4'd0);
 
 endmodule

@@ -26,7 +26,9 @@ module snapshot_receiver
   input  logic        write_grant,
 
   input  logic [8:0]  free_pointer,
-  input  logic        tag_pop
+  input  logic        tag_pop,
+
+  output logic        wave_allocate
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -338,6 +340,9 @@ module snapshot_receiver
   logic       tag_allocate;
 
   assign tag_allocate    = push & push_tag;
+
+  // A snapshot's or readout's tag, which wakes the tiles' clocks
+  assign wave_allocate   = tag_allocate & (push_tag_value[8:7] != PACKET_CONFIGURATION[1:0]);
   assign words_allocated = write_pointer - free_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
