@@ -28,3 +28,8 @@ equivalence_run = cd -P $(1) && { eqcheck --config job.yaml > run.log 2>&1; stat
 # Four-state simulation, from X. $(call four_state_sim,FILELIST,TOP,LOG)
 four_state_sim = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) -nospecify \
     -f $(1) --top $(2) > $(3) 2>&1
+
+# The top's bench built through the simulator's Verilator interface, as
+# tb/run.sh builds it. $(call bench_verilate,FILELIST,DIR,LOG)
+bench_verilate = env -u MAKEFLAGS -u MFLAGS poppy verilate --binary --timing -Wno-fatal --top-module baffin_doa_tb \
+    --x-initial unique --threads 1 --build-jobs $(VERIFY_THREADS) --Mdir $(2) -o baffin_doa_tb -f $(1) > $(3) 2>&1
