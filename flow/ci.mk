@@ -1,11 +1,12 @@
 # Checks run on every landing
 
-.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-early-top ci-top-floorplan ci-antenna \
+.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-clocks ci-tile-flow ci-equivalence ci-early ci-early-top ci-top-floorplan ci-antenna \
     ci-spares
 
 SIGNOFF_OUT := build/signoff
 
-ci: ci-model ci-function-top ci-function-tile ci-tile-flow ci-equivalence ci-early ci-top-floorplan ci-antenna ci-spares
+ci: ci-model ci-function-top ci-function-tile ci-tile-clocks ci-tile-flow ci-equivalence ci-early ci-top-floorplan ci-antenna \
+    ci-spares
 
 # reference model and the generated cases
 ci-model:
@@ -17,6 +18,10 @@ ci-function-top:
 
 ci-function-tile:
 	signoff run signoff/rot_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_rot_tile
+
+# the tiles' clock gates: ports and unit clock enables against release 2.1, and the bound check, each seen to
+# fail on a faulty copy
+ci-tile-clocks: tile-clock-compare tile-clock-compare-selftest tile-clock-check tile-clock-check-selftest
 
 # the tile through placement: constraints, placement and supplies, floorplan and scan targets
 ci-tile-flow: rot_tile-gate rot_tile-check

@@ -1,4 +1,5 @@
-# Netlist checks: equivalence, scan shift, four-state reset, clock gating
+# Netlist checks: equivalence, scan shift, four-state reset, clock gating,
+# and the tiles' clock gates on the RTL
 
 include tools/verify.mk
 
@@ -82,7 +83,7 @@ baffin_doa-equivalence: verify-equivalence-baffin_doa_1_synth
 clock-gating: $(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v \
         $(VERIFY_BUILD)/netlists/baffin_doa/$(VERIFY_TOP_STITCHED).v
 	$(PYTHON) verify/clock_gating.py $< --top rot_tile --lef $(VERIFY_CELL_LEF)
-	$(PYTHON) verify/clock_gating.py $(word 2,$^) --top baffin_doa --lef $(VERIFY_CELL_LEF)
+	$(PYTHON) verify/clock_gating.py $(word 2,$^) --top baffin_doa --lef $(VERIFY_CELL_LEF) --block rot_tile=$<
 
 # Scan shift
 # The kit's cell models do not run in Verilator, so the cells are built from
@@ -146,3 +147,96 @@ four-state-netlist: $(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v 
 four-state: $(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v
 	$(call four_state_run,baffin_doa_rtl,+define+FUNCTIONAL $(VERIFY_TILE_RTL) $(filter-out $(VERIFY_TILE_RTL),$(VERIFY_TOP_RTL)) $(VERIFY_CELL_MODELS) $(VERIFY_MEMORY_MODELS))
 	$(call four_state_run,rot_tile_netlist,+define+RESET_X_TILE $(VERIFY_CELL_MODELS) $<)
+
+# Tiles' clock gates
+# The comparison builds the bench with a trace recorder on this RTL and on
+# release 2.1's, whose tiles run on the ungated clock, and needs the same
+# trace in every sign-off run. The bound check runs with the bench as
+# sign-off builds it. Each self-test builds a faulty copy of the RTL, which
+# its check must fail.
+.PHONY: tile-clock-compare tile-clock-compare-selftest tile-clock-check tile-clock-check-selftest \
+    tile-clock-check-faults tile-clock-baseline
+.NOTPARALLEL: tile-clock-compare tile-clock-compare-selftest tile-clock-check-selftest tile-clock-check-faults
+
+TILE_CLOCKS := $(VERIFY_BUILD)/tile_clocks
+# release 2.1's commit (v2.1), named by its hash since a clone may come without tags
+TILE_CLOCKS_BASELINE ?= 1b7d6b3
+TILE_CLOCKS_PERIOD ?= 8.5
+TILE_CLOCKS_MODELS := tb/models/sg13g2_slgcp_1.v $(foreach model,$(VERIFY_MEMORIES) \
+    RM_IHPSG13_1P_core_behavioral_bm_bist,$(VERIFY_KIT)/sg13g2_sram/verilog/$(model).v)
+TILE_CLOCKS_BENCH := tb/baffin_doa_port_checker.sv tb/baffin_doa_tb.sv
+TILE_CLOCKS_RECORDER := verify/tile_clocks/unit_clock_recorder.sv
+TILE_CLOCKS_CHECK := tb/tile_clock_check.sv
+TILE_CLOCKS_COMPARE_FAULTS := drain_short lead_short
+TILE_CLOCKS_CHECK_FAULTS := enable_stuck
+TILE_CLOCKS_SURVEY := enable_stuck test_enable_stuck drain_short drain_long drain_bit_stuck drain_bit_high \
+    lead_short queue_ignored queue_bit_stuck readout_sleeps configuration_wakes settle_short decision_phase \
+    enable_reset_lost awake_reset_low
+
+# Bench on an RTL tree, with tb/run.sh's files and one more
+# $(call tile_clocks_build,RTL_ROOT,EXTRA,DIR)
+tile_clocks_build = mkdir -p $(3) && rm -rf $(3)/obj \
+    && { echo +define+FUNCTIONAL && echo $(1)/rtl/baffin_pkg.sv \
+         && ls $(1)/rtl/common/*.sv $(1)/rtl/tile/*.sv $(1)/rtl/top/*.sv \
+         && printf '%s\n' $(TILE_CLOCKS_MODELS) $(TILE_CLOCKS_BENCH) $(2); } > $(3)/files.f \
+    && { $(call bench_verilate,$(3)/files.f,$(3)/obj,$(3)/build.log) || { tail -20 $(3)/build.log; exit 1; }; }
+
+tile_clocks_compare = $(PYTHON) verify/tile_clocks/compare.py $(TILE_CLOCKS)/baseline/obj/baffin_doa_tb \
+    $(1)/obj/baffin_doa_tb --period $(TILE_CLOCKS_PERIOD) --jobs $(VERIFY_THREADS) --out $(1)/runs
+
+tile_clocks_runs = $(PYTHON) verify/tile_clocks/bench_runs.py $(1)/obj/baffin_doa_tb --period $(TILE_CLOCKS_PERIOD) \
+    --jobs $(VERIFY_THREADS) --out $(1)/runs --expect $(2)
+
+tile-clock-baseline:
+	@echo 'tile clocks: bench on $(TILE_CLOCKS_BASELINE)'
+	@git rev-parse -q --verify '$(TILE_CLOCKS_BASELINE)^{commit}' > /dev/null \
+	    || { echo 'FAIL: no commit $(TILE_CLOCKS_BASELINE) in this repository'; exit 1; }
+	@rm -rf $(TILE_CLOCKS)/baseline
+	@mkdir -p $(TILE_CLOCKS)/baseline
+	@git archive $(TILE_CLOCKS_BASELINE) rtl | tar -x -C $(TILE_CLOCKS)/baseline
+	@$(call tile_clocks_build,$(TILE_CLOCKS)/baseline,$(TILE_CLOCKS_RECORDER),$(TILE_CLOCKS)/baseline)
+
+tile-clock-compare: tile-clock-baseline
+	@echo 'tile clocks: this RTL against $(TILE_CLOCKS_BASELINE)'
+	@$(call tile_clocks_build,.,$(TILE_CLOCKS_RECORDER),$(TILE_CLOCKS)/compare)
+	@$(call tile_clocks_compare,$(TILE_CLOCKS)/compare)
+
+tile-clock-check:
+	@echo 'tile clocks: bound check on this RTL'
+	@$(call tile_clocks_build,.,$(TILE_CLOCKS_CHECK),$(TILE_CLOCKS)/check)
+	@$(call tile_clocks_runs,$(TILE_CLOCKS)/check,pass)
+
+# Faulty copies. A fault that its check misses fails the self-test.
+# $(call tile_clocks_fault_rule,FAULT)
+define tile_clocks_fault_rule
+.PHONY: tile-clock-compare-$(1) tile-clock-check-$(1)
+tile-clock-compare-$(1): tile-clock-baseline
+	@echo 'tile clocks: comparison with fault $(1)'
+	@$$(PYTHON) verify/tile_clocks/faults.py $(1) $(TILE_CLOCKS)/faults/$(1)
+	@$$(call tile_clocks_build,$(TILE_CLOCKS)/faults/$(1),$(TILE_CLOCKS_RECORDER),$(TILE_CLOCKS)/faults/$(1)/compare)
+	@$$(call tile_clocks_compare,$(TILE_CLOCKS)/faults/$(1)/compare); status=$$$$?; \
+	    if [ $$$$status -eq 1 ]; then echo 'PASS: fault $(1) caught'; \
+	    elif [ $$$$status -eq 0 ]; then echo 'FAIL: the comparison passed with fault $(1)'; exit 1; \
+	    else echo 'FAIL: the comparison could not run with fault $(1)'; exit 1; fi
+
+tile-clock-check-$(1):
+	@echo 'tile clocks: bound check with fault $(1)'
+	@$$(PYTHON) verify/tile_clocks/faults.py $(1) $(TILE_CLOCKS)/faults/$(1)
+	@$$(call tile_clocks_build,$(TILE_CLOCKS)/faults/$(1),$(TILE_CLOCKS_CHECK),$(TILE_CLOCKS)/faults/$(1)/check)
+	@if $$(call tile_clocks_runs,$(TILE_CLOCKS)/faults/$(1)/check,check-fails); then \
+	    echo 'PASS: fault $(1) caught'; else echo 'FAIL: the bound check missed fault $(1)'; exit 1; fi
+endef
+
+$(foreach fault,$(TILE_CLOCKS_SURVEY),$(eval $(call tile_clocks_fault_rule,$(fault))))
+
+tile-clock-compare-selftest: $(foreach fault,$(TILE_CLOCKS_COMPARE_FAULTS),tile-clock-compare-$(fault))
+tile-clock-check-selftest: $(foreach fault,$(TILE_CLOCKS_CHECK_FAULTS),tile-clock-check-$(fault))
+
+# Every surveyed fault against the bound check, one line each
+tile-clock-check-faults:
+	@mkdir -p $(TILE_CLOCKS)/survey
+	@missed=0; for fault in $(TILE_CLOCKS_SURVEY); do \
+	    $(MAKE) --no-print-directory tile-clock-check-$$fault > $(TILE_CLOCKS)/survey/$$fault.log 2>&1 \
+	        || missed=$$((missed + 1)); \
+	    printf '%-22s %s\n' $$fault "$$(tail -1 $(TILE_CLOCKS)/survey/$$fault.log)"; done; \
+	    echo "$$missed of $(words $(TILE_CLOCKS_SURVEY)) faults missed"; [ $$missed -eq 0 ]
