@@ -12,9 +12,18 @@ set dbu [$block getDefUnits]
 set tiles [tiles_by_index]
 set factors [factor_memories $tiles]
 set memories [instances_of $buffer_master]
+# Each tile's gate is the one that drives its clk pin.
+set tile_gates [lmap tile $tiles {
+  set gate [lindex [lmap iterm [[[$tile findITerm clk] getNet] getITerms] {
+    expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+  if {$gate eq "" || [[$gate getMaster] getName] ne $clock_gate_cell} {
+    error "no clock gate drives [$tile getName]/clk"
+  }
+  set gate
+}]
 # The spare groups' gates are tied off until an ECO connects them, and stay out of the tree.
 set clock_gates [lmap inst [instances_of $clock_gate_cell] {
-  expr {[string match spare_* [$inst getName]] ? [continue] : $inst}
+  expr {[string match spare_* [$inst getName]] || $inst in $tile_gates ? [continue] : $inst}
 }]
 set clock_cells {}
 
@@ -83,6 +92,54 @@ foreach inst $clock_gates {
   set y [mean [lmap point $points { lindex $point 1 }]]
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
 }
+
+proc place_centre {inst location} {
+  set master [$inst getMaster]
+  lassign $location x y
+  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] [expr {round($y * $::dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Just outside the tile's edge nearest its clk pin, offset along that edge
+proc beside_clock_pin {tile along} {
+  lassign [centre [[$tile findITerm clk] getBBox]] x y
+  set box [$tile getBBox]
+  set gaps [list [expr {$x - [$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu) - $x}] \
+    [expr {$y - [$box yMin] / double($::dbu)}] [expr {[$box yMax] / double($::dbu) - $y}]]
+  set out $::tile_gate_gap
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { list [expr {[$box xMin] / double($::dbu) - $out}] [expr {$y + $along}] }
+    1 { list [expr {[$box xMax] / double($::dbu) + $out}] [expr {$y + $along}] }
+    2 { list [expr {$x + $along}] [expr {[$box yMin] / double($::dbu) - $out}] }
+    3 { list [expr {$x + $along}] [expr {[$box yMax] / double($::dbu) + $out}] }
+  }
+}
+
+# Tile gates beside the clk pins
+# Each gate goes just outside its tile at the clk pin, and the register that drives its enable, with the inverter
+# that synthesis puts behind a register set by the reset, goes beside it. The buffer that drives the pin follows
+# with the trunk.
+foreach tile $tiles gate $tile_gates {
+  place_centre $gate [beside_clock_pin $tile 0.0]
+  set along [expr {-$tile_gate_spacing}]
+  set net [[$gate findITerm GATE] getNet]
+  while {$net ne "NULL"} {
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$driver eq ""} {
+      error "the enable of [$gate getName] has no driver"
+    }
+    place_centre $driver [beside_clock_pin $tile $along]
+    set along [expr {$along - $tile_gate_spacing}]
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    if {![regexp {_(inv|buf)_\d+$} [[$driver getMaster] getName]]} {
+      error "the enable of [$gate getName] comes through [$driver getName], not from a register"
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  puts "clock: [$gate getName] and its enable beside [$tile getName]/clk"
+}
 detailed_placement
 
 # Sinks off the clock net
@@ -110,20 +167,24 @@ set half_locations {}
 foreach {first second} $tap_locations {
   lappend half_locations [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] $height]
 }
-set root_stages [stages [distance $port_location $root_location]]
-set half_stages [stages [tcl::mathfunc::max {*}[lmap half $half_locations { distance $root_location $half }]]]
+set root_stages [expr {$trunk_root_stages ne "" ? $trunk_root_stages : [stages [distance $port_location $root_location]]}]
+set half_stages [expr {$trunk_half_stages ne "" ? $trunk_half_stages
+  : [stages [tcl::mathfunc::max {*}[lmap half $half_locations { distance $root_location $half }]]]}]
 set tap_gaps {}
 foreach tap $tap_locations index {0 1 2 3} {
   lappend tap_gaps [distance [lindex $half_locations [expr {$index / 2}]] $tap]
 }
-set tap_stages [stages [tcl::mathfunc::max {*}$tap_gaps]]
+set tap_stages [expr {$trunk_tap_stages ne "" ? $trunk_tap_stages : [stages [tcl::mathfunc::max {*}$tap_gaps]]}]
 
 set root_net [buffer_chain $clock_net $port_location $root_location $root_stages $trunk_buffer clock_trunk_root]
 
-# The reset synchronizer sits beside the clock port on the west edge. Its branch starts at the trunk's first
-# buffer there, which spares a wire back from the die's centre and keeps the root within the fanout limit of 8.
-set port_tap [$block findNet clock_trunk_root_1_out]
-set port_tap_location [centre [[$block findInst clock_trunk_root_1] getBBox]]
+# The reset synchronizer sits beside the clock port on the west edge. Its branch starts at a buffer of its own
+# where release 2.1's first trunk buffer stood, a trunk spacing from the port. From the shorter trunk's first
+# buffer, 650 um out, the branch ran back along the trunk and its routed arrival came 0.08 ns late (run 051).
+set full_stages [stages [distance $port_location $root_location]]
+set port_tap_location [list [expr {[lindex $port_location 0] + ([lindex $root_location 0] - [lindex $port_location 0]) /
+  $full_stages}] $height]
+set port_tap [buffer_chain $clock_net $port_location $port_tap_location 1 $trunk_buffer clock_trunk_reset]
 set tap_nets {}
 foreach half $half_locations side {west east} pair {{0 1} {2 3}} {
   set half_net [buffer_chain $root_net $root_location $half $half_stages $trunk_buffer clock_trunk_$side]
@@ -163,8 +224,8 @@ set synchronizer [dict get [reset_cells] flops]
 set branch_sinks [dict create]
 foreach sink $sinks {
   set inst [$sink getInst]
-  if {$inst in $tiles} {
-    [$inst findITerm clk] connect [lindex $tap_nets [lsearch $tiles $inst]]
+  if {$inst in $tile_gates} {
+    [$inst findITerm CLK] connect [lindex $tap_nets [lsearch $tile_gates $inst]]
     continue
   }
   if {$inst in $synchronizer} {
@@ -190,6 +251,16 @@ foreach sink $sinks {
   } else {
     dict lappend branch_sinks logic $sink
   }
+}
+
+# A buffer beside each tile's clk pin drives it from the gate, as strong as the driver of the tile's own sign-off.
+foreach tile $tiles gate $tile_gates index {0 1 2 3} {
+  set pin [$tile findITerm clk]
+  set gated [$pin getNet]
+  $gated setSigType CLOCK
+  $pin disconnect
+  $pin connect [add_buffer $gated $tile_clock_buffer clock_tile_$index [beside_clock_pin $tile $tile_gate_spacing]]
+  lappend clock_cells $gate
 }
 
 # Branches
@@ -399,14 +470,23 @@ foreach entry [lsort -real -index 0 $by_time] {
     break
   }
 }
+# The gate and its buffer took the place of trunk buffers. Each tile's clk pin is brought back to release 2.1's
+# arrival by a delay in front of its gate, so that the tiles' registers, the common target and every port budget
+# stay where they were.
+foreach tile $tiles gate $tile_gates index {0 1 2 3} {
+  set pin [$gate findITerm CLK]
+  lassign [pad_pins [list $pin] [list [$tile getName]/clk] $tile_clock_arrival [centre [$pin getBBox]] \
+    clock_delay_gate_$index] added now
+  puts [format "clock: %s/clk at %.3f ns with the gate and %d cells ahead of it" [$tile getName] $now $added]
+}
 set tile_inside [tile_latency slow]
 set trunk_end [tcl::mathfunc::max {*}[lmap tile $tiles { clock_arrival [get_pins "[$tile getName]/clk"] slow }]]
-set target [expr {max($latest, $trunk_end + $tile_inside)}]
+set target [expr {max($latest, $clock_target)}]
 puts [format "clock: register groups from %.3f to %.3f ns, target %.3f ns" \
   [tcl::mathfunc::min {*}[dict values $group_means]] [tcl::mathfunc::max {*}[dict values $group_means]] $target]
 
-foreach tile $tiles {
-  set pin [$tile findITerm clk]
+foreach tile $tiles gate $tile_gates {
+  set pin [$gate findITerm CLK]
   lassign [pad_pins [list $pin] [list [$tile getName]/clk] [expr {$target - $tile_inside}] [centre [$pin getBBox]] \
     clock_delay_tap_[lsearch $tiles $tile]] added now
   puts [format "clock: %s/clk delayed by %d buffers to %.3f ns" [$tile getName] $added $now]

@@ -46,6 +46,21 @@ set clock_port clk
 set clock_gate_cell sg13g2_slgcp_1
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 400.0
+# Buffers from the port to the root, from the root to each half and from a half to each tap. The tiles' gates and
+# their buffers add 0.34 ns after the tap, so the trunk gave up a root buffer and both tap buffers to keep
+# release 2.1's arrival at the tiles' clk pins (run 051).
+set trunk_root_stages 4
+set trunk_half_stages 3
+set trunk_tap_stages 0
+# Release 2.1's common target for the top's register groups and the tiles' registers at the slow corner (run 047)
+set clock_target 3.300
+# Tiles' clock gates
+set tile_clock_buffer sg13g2_buf_4
+set tile_gate_gap 3.0
+set tile_gate_spacing 6.0
+# Least arrival at the tiles' clk pins at the slow corner, as this stage estimates it, from release 2.1's
+# estimates (1.694 to 1.709 ns, run 047); an earlier pin is delayed ahead of its gate
+set tile_clock_arrival 1.709
 set delay_buffer sg13g2_buf_2
 # delay cells with their first guess of a step at the slow corner, for the chains ahead of the gates
 set delay_trim 0.12
