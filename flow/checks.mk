@@ -37,8 +37,8 @@ POWER_QUARTER_LIMIT := 0.40
 POWER_ANNOTATED_MIN := 0.90
 # Release 2.0 may spend 3% more energy per update than release 1.3 (run 039) at each load, at 8.0 ns
 POWER_LIMITS_MW := workload:151.4 quarter:47.1 idle:7.42
-# Release 2.1's fill and cells in the rows may add at most 1% to release 2.0's figures (run 042)
-POWER_FILL_LIMITS_MW := workload:148.8 quarter:46.4 idle:7.61
+# Release 2.2 stops the tiles' clocks in idle, and may add at most 0.5% to release 2.1's figures under load (run 047)
+POWER_RELEASE_LIMITS_MW := workload:148.1 quarter:46.2 idle:4.5
 FLAT_INSERTION_LIMIT := 4.6
 FLAT_SKEW_LIMIT := 0.7
 FLAT_TILE_SKEW_LIMIT := 0.2
@@ -127,7 +127,7 @@ power-split: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
 
 power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
 	@$(PYTHON) verify/power/power_ratios.py --build $(POWER_BUILD) --idle-limit $(POWER_IDLE_LIMIT) \
-	    --quarter-limit $(POWER_QUARTER_LIMIT) --annotated-min $(POWER_ANNOTATED_MIN) --limits $(POWER_LIMITS_MW) $(POWER_FILL_LIMITS_MW) \
+	    --quarter-limit $(POWER_QUARTER_LIMIT) --annotated-min $(POWER_ANNOTATED_MIN) --limits $(POWER_LIMITS_MW) $(POWER_RELEASE_LIMITS_MW) \
 	    --runs $(foreach run,$(POWER_RUNS),$(run):$(POWER_TEST.$(run)):$(word 1,$(POWER_WINDOW.$(run))):$(word 2,$(POWER_WINDOW.$(run))))
 
 # Flat timing

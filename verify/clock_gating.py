@@ -65,17 +65,9 @@ def read_module(path, top):
     return instances, aliases
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--lef", action="append", required=True, help="cell LEF, for the output pins")
-    parser.add_argument("--minimum", type=float, default=0.90)
-    parser.add_argument("--list", type=int, default=10, help="groups of ungated flops to print")
-    arguments = parser.parse_args()
-
-    outputs = read_output_pins(arguments.lef)
-    instances, aliases = read_module(arguments.netlist, arguments.top)
+def count_flops(netlist, top, outputs):
+    """Flops of a module, those behind a gate, ungated flops by group, gate count and block instances."""
+    instances, aliases = read_module(netlist, top)
 
     # an assign joins two names of one net
     parent = {}
@@ -116,24 +108,61 @@ def main():
     flops = 0
     gated_flops = 0
     ungated = collections.Counter()
+    blocks = []
     for cell, name, pins in instances:
         if not FLOP.match(cell):
+            blocks.append((cell, name, gated(pins.get("clk", ""))))
             continue
         flops += 1
         if gated(pins.get("CLK", "")):
             gated_flops += 1
         else:
             ungated[name.split(".")[0] if "." in name else "(top level)"] += 1
+    gates = sum(1 for cell, _, _ in instances if cell == GATE_CELL)
+    return flops, gated_flops, ungated, gates, blocks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="cell LEF, for the output pins")
+    parser.add_argument("--minimum", type=float, default=0.90)
+    parser.add_argument("--list", type=int, default=10, help="groups of ungated flops to print")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST",
+                        help="hardened block of the top, for the flat share")
+    arguments = parser.parse_args()
+
+    outputs = read_output_pins(arguments.lef)
+    flops, gated_flops, ungated, gates, blocks = count_flops(arguments.netlist, arguments.top, outputs)
 
     if flops == 0:
         print(f"FAIL: no flip-flops found in {arguments.top} of {arguments.netlist}")
         return 1
 
     share = gated_flops / flops
-    gates = sum(1 for cell, _, _ in instances if cell == GATE_CELL)
     print(f"{arguments.top}: {gated_flops} of {flops} flops behind {gates} clock gates, {100 * share:.1f}%")
     for group, count in ungated.most_common(arguments.list):
         print(f"  ungated {count:5d}  {group}")
+
+    # Flat share: a block's flop is gated behind its own gate or behind a gate on the block's clk pin
+    flat_flops, flat_gated = flops, gated_flops
+    for block in arguments.block:
+        module, _, path = block.partition("=")
+        block_flops, block_gated, _, _, _ = count_flops(path, module, outputs)
+        placed = [(name, pin_gated) for cell, name, pin_gated in blocks if cell == module]
+        if not placed or block_flops == 0:
+            print(f"FAIL: no flops of {module} from {path} in {arguments.top}")
+            return 1
+        for name, pin_gated in placed:
+            flat_flops += block_flops
+            flat_gated += block_flops if pin_gated else block_gated
+        behind = sum(1 for _, pin_gated in placed if pin_gated)
+        print(f"  {len(placed)} x {module}: {block_gated} of {block_flops} flops behind its own gates, "
+              f"clk behind a gate of {arguments.top} on {behind}")
+    if arguments.block:
+        print(f"flat: {flat_gated} of {flat_flops} flops behind a clock gate, {100 * flat_gated / flat_flops:.1f}%")
+
     if share < arguments.minimum:
         print(f"FAIL: {100 * share:.1f}% is below {100 * arguments.minimum:.0f}%")
         return 1

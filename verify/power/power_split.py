@@ -176,6 +176,7 @@ def kind_of(name, master, role, logic):
 def split_run(folder, top, tile, top_roles, tile_roles, top_logic, tile_logic, tile_names):
     cells = read_instances(folder / "instances.rpt")
     split = {"top": defaultdict(lambda: [0.0, 0.0, 0.0, 0.0, 0]), "tiles": defaultdict(lambda: [0.0, 0.0, 0.0, 0.0, 0])}
+    each_tile = {name: defaultdict(float) for name in tile_names}
     memories = 0
     for full, power in cells.items():
         head, _, rest = full.partition("/")
@@ -194,12 +195,14 @@ def split_run(folder, top, tile, top_roles, tile_roles, top_logic, tile_logic, t
         for index in range(4):
             entry[index] += power[index]
         entry[4] += 1
+        if level == "tiles":
+            each_tile[head][kind] += power[3]
     expected = len(top.cells) - len(tile_names) + len(tile_names) * len(tile.cells)
     if len(cells) != expected:
         raise ValueError(f"{folder / 'instances.rpt'} lists {len(cells)} cells, the netlists hold {expected}")
     if memories != 6:
         raise ValueError(f"{folder / 'instances.rpt'}: {memories} memories, 6 expected")
-    return split
+    return split, each_tile
 
 
 def main():
@@ -227,12 +230,12 @@ def main():
         results = {}
         for run in args.runs:
             folder = args.build / run
-            split = split_run(folder, top, tile, top_roles, tile_roles, top_logic, tile_logic, tile_names)
+            split, each_tile = split_run(folder, top, tile, top_roles, tile_roles, top_logic, tile_logic, tile_names)
             total = standard_cell_total(folder)
             summed = sum(entry[3] for level in split.values() for entry in level.values())
             if abs(summed - total) > 1e-3 * total:
                 raise ValueError(f"{run}: the kinds add up to {summed * 1e3:.3f} mW, the run's total is {total * 1e3:.3f} mW")
-            results[run] = (split, total)
+            results[run] = (split, total, each_tile)
     except (OSError, ValueError) as error:
         print(f"FAIL: power_split.py: {error}")
         return 1
@@ -252,6 +255,16 @@ def main():
                 print(f"FAIL: power_split.py: {run}: kinds {sorted(other)} at {level} have no row")
                 return 1
     lines.append(f"{'all':6} {'Standard cells':58} {'':>7}" + "".join(f" {results[run][1] * 1e3:>12.3f}" for run in args.runs))
+
+    # Behind each tile's clk pin
+    for run in args.runs:
+        each_tile = results[run][2]
+        lines.append("")
+        lines.append(f"{run + ', each tile (mW)':32}" + "".join(f" {name:>10}" for name in sorted(each_tile)))
+        for kind, label in TILE_ROWS:
+            values = "".join(f" {each_tile[name][kind] * 1e3:>10.3f}" for name in sorted(each_tile))
+            lines.append(f"{label:32}{values}")
+        lines.append(f"{'Whole tile':32}" + "".join(f" {sum(each_tile[name].values()) * 1e3:>10.3f}" for name in sorted(each_tile)))
     print("\n".join(lines))
 
     if args.rst:
