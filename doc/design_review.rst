@@ -527,3 +527,111 @@ first trials and the metal-only trial on 2.1.
        050, where the same trial with its gate on a leaf whose loads arrive
        0.077 ns earlier passes it (flat skew 0.683 ns with fill, the
        release's).
+
+Release 2.2: the tiles' clocks stopped in idle
+----------------------------------------------
+
+Release 2.2 is release 2.1 with a clock gate in front of each tile's ``clk``
+pin, so that the tiles' clocks stop while no work is in flight. Rows 50 to 54
+are the plan's five findings on the gates, and rows 55 to 58 come from our
+own reading of the gates' RTL, layout and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 50
+     - A countdown reloaded at each issue opens the gates too late. The issue
+       is combinational in a slot's last cycle, tile 0 captures the tag at
+       the edge after the feed's, and the scheduler's register, the enable
+       register and the gate's latch put three edges between a decision and
+       the first gated edge, so the first wave after an idle would be lost.
+       The queue's head is no earlier, since ``head_valid`` can rise in the
+       issue cycle.
+     - high
+     - The gates open from the receiver's allocation of a snapshot's or
+       readout's tag and stay open while one is queued. Each issue reloads
+       only the drain. The specification derives the lead from the receiver
+       and the queue (Tiles' clock gates, Lead).
+     - The comparison of every output port and unit clock enable with
+       release 2.1 on the twelve runs (``make tile-clock-compare``), seen to
+       fail with the lead one slot short, and the bound check's assertion
+       that no tile input valid is active while its clock is stopped.
+   * - 51
+     - The gate's delay added to each tile's branch would move the top's
+       common target and every register group later, and take the
+       ``rst_n`` recovery path, the top's worst setup at +0.288 ns, to zero
+       or below, since the 8.5 ns bound ignores clock latency.
+     - high
+     - The gate and its buffer take the place of trunk delay: the trunk gave
+       up two root buffers and both tap buffers, so each tile's ``clk`` pin
+       keeps release 2.1's arrival, and the clock stage pads ahead of the
+       gate to 2.1's figure if the trunk comes out early.
+     - Each tile pin's arrival, the mean arrival and the ``rst_n`` recovery
+       slack recorded against release 2.1's, and the flat skew with fill.
+   * - 52
+     - The tile's frame-phase check counts every edge of the tile's clock in
+       ``phase_q``, which synthesis keeps. A stop that is not a multiple of
+       10 edges makes it fire on every later tag.
+     - medium
+     - The gates change only at one slot phase: the scheduler registers its
+       decision only in a slot's cycle 8, so every run of the tiles' clock
+       starts with the edge that ends a cycle 0 and every stop removes whole
+       slots. No tile file changes.
+     - The twelve runs with the tiles' assertions on, and the tile's DEF and
+       GDS digests equal to release 2.1's.
+   * - 53
+     - The kit's clock gate comes only in size 1, and its edge reaches the
+       0.2 ns transition limit at about 30 fF, while the tile was signed off
+       with a ``buf_4`` driving ``clk``.
+     - medium
+     - A ``buf_4`` beside each tile's ``clk`` pin drives it from the gate.
+     - The clock transition check at sign-off, and the tile pin arrivals of
+       row 51.
+   * - 54
+     - A check that names the tiles' unit clock enables cannot run on the
+       netlists, and one that is left out of the bench is never read by the
+       mutants, so a mutant that only holds a gate open changes no port and
+       survives.
+     - medium
+     - The bound check (``tb/tile_clock_check.sv``) names only the tiles'
+       ``clk``, input valid and tag valid pins, the gates' pins and the
+       block's ports, checks the enable slot by slot against the
+       specification's rule, and is listed with the bench's files in the
+       design description. The unit clock enables go into the comparison
+       with release 2.1.
+     - The bound check seen to fail with a gate's enable held high, and the
+       top's mutants.
+   * - 55
+     - The enable registers are set by the reset, and synthesis builds a set
+       register from a reset register and an inverter, so the register's
+       output is not the gate's enable and its name is lost in the netlists.
+     - low
+     - The gates are the kit's cell instantiated in the top, whose pins keep
+       their names in the RTL and in both netlists, and the bound check
+       reads the gate's ``GATE`` pin.
+     - The bound check running on the synthesized and the routed netlists at
+       sign-off.
+   * - 56
+     - The drain rests on the last edge at which a tile register changes
+       after an issue, which the tile's documents give only row by row.
+     - medium
+     - Every signal of the four tiles was traced in release 2.1's RTL on
+       the idle, first-after-reset and spacing tests for MICRO_ROTATIONS 14,
+       16 and 18. The last change comes 8 x ROW_DELAY + 6 edges after the
+       issue, the closing of the last row's sequence clock, and a tile's
+       reset needs one edge after its release.
+     - Run 051, and the comparison failing with the drain one slot short.
+   * - 57
+     - With four root buffers and two half buffers the trunk met the tile
+       pins' arrival, but the root's last buffer drove two longer wires and
+       its edge reached 0.202 ns.
+     - medium
+     - Three root buffers, three half buffers and none at the taps, whose
+       edges stay within release 2.1's 0.179 ns.
+     - Run 051, and the clock transition check at sign-off.

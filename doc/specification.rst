@@ -424,6 +424,209 @@ beat registers through the header checks (type, register, length and
 exponent range), so it passes more than two gates. Its path is timed against
 the gate's setup like any other path.
 
+Tiles' clock gates
+------------------
+
+From release 2.2 each tile's ``clk`` pin is driven through a clock gate of
+its own at the tile's tap (``u_tile0_clock_gate`` to ``u_tile3_clock_gate``,
+the kit's ``sg13g2_slgcp_1`` instantiated in the top without the
+``clock_gate`` wrapper, so that its pins carry the same names in the RTL and
+in every netlist), followed in the layout by a clock buffer at least as
+strong as the ``buf_4`` that drove ``clk`` in the tile's own sign-off. The
+tiles, their sources, netlist and layout are release 2.1's: only their clock
+stops.
+
+Enable
+~~~~~~
+
+All four gates take one decision in every cycle, because each wave passes
+through all four tiles and the residuals cross between neighbours in both
+directions. The scheduler computes, in every cycle,
+
+``wake = wave_allocate | (waves_queued != 0) | (drain != 0)``
+
+- ``wave_allocate`` is the receiver's allocation of a snapshot's or a
+  readout's tag (the framing cycle of a good readout, or of a good snapshot's
+  last beat). Configuration packets never reach a tile and do not count.
+- ``waves_queued`` counts the snapshots and readouts whose tag is allocated and
+  that have not issued: it rises at the edge after ``wave_allocate`` and falls
+  at the edge that ends the issue cycle. It covers a wave that waits at the
+  head for its spacing or for a free packet slot.
+- ``drain`` is loaded with ``TILE_DRAIN`` at the edge that ends each issue
+  cycle and counts down by one in each cycle to zero.
+
+The scheduler registers ``wake`` into ``tiles_awake`` only at the edge that
+ends a slot's cycle 8 (``phase`` = SLOT_CYCLES - 2). Each gate has an enable
+register of its own placed beside it, which loads ``tiles_awake`` at every
+edge, so the wire from the scheduler is a full-cycle path between registers,
+and the gate's latch takes the register's value while ``clk`` is low. A
+decision taken in cycle 8 therefore reaches the tiles with the edge that ends
+the next cycle 0 and holds for exactly the ten edges up to the one that ends
+the following cycle 9.
+
+Whole slots
+~~~~~~~~~~~
+
+The tile sequencer's frame-phase check counts every edge of the tile's clock
+in ``phase_q`` (kept by synthesis), and the tags arrive at fixed frame phases.
+Because the gates change only at one slot phase, every run of the tiles'
+clock starts with an edge that ends a cycle 0 and every stop removes a whole
+number of slots (a multiple of 10 edges), so ``phase_q`` stays in step with
+the scheduler's ``phase`` through any stop. A stop costs at most the nine
+cycles up to the next decision.
+
+Lead
+~~~~
+
+The issue itself comes too late. It is combinational in a slot's cycle 9, the
+feed puts the tag on tile 0's ``eastward_in_tag_valid`` in the next cycle 0,
+and tile 0 captures it at the edge that ends that cycle 0. A decision needs
+three edges to reach a gated edge (``tiles_awake``, the enable register, the
+gate's latch), so a decision in the issue cycle would first pass the edge that
+ends cycle 1 of the next slot, one edge after the tag. The queue's head is no
+earlier: ``head_valid`` can rise in the issue cycle.
+
+The lead therefore comes from the receiver. A wave's tag is allocated at
+least four cycles before its issue: the write queue takes the word at the
+edge after the allocation, the buffer's grant comes in the next cycle, the tag
+is written one cycle later, and the head loads from the tag count after that.
+The issue falls in a cycle 9. So an allocation in cycle 0 to 5 of the issue's
+slot or earlier is seen by the decision in that slot's cycle 8 (``wave_allocate``
+in that cycle, ``waves_queued`` after it), and the gates pass every edge from
+the one that ends the next cycle 0, which is the edge that captures the tag.
+An allocation in cycle 6 to 9 issues a slot later at the earliest, and the
+next slot's decision sees it. The tightest cases are an allocation in cycle 5
+with the issue in cycle 9 of the same slot, and an allocation in cycle 9 with
+the issue in cycle 9 of the next slot: in both the first edge that the gates
+pass is the one that captures the tag. There is no spare edge, so a lead one
+slot shorter loses the first tag. The first factor word and every residual
+follow the tag within the drain.
+
+Drain
+~~~~~
+
+A wave's eight rows take ROW_DELAY cycles each (Schedule). Counted from the
+edge that ends the issue cycle (edge 0, at which tile 0's tag valid rises),
+the last edge at which any tile register changes is edge 8 x ROW_DELAY + 6:
+the sequence clock of the last row, tile 0's B-block row, closes then, after
+the row's last write-back, its residuals and any readout word, and after every
+other unit clock of the four tiles has drained (run 051 traced every tile
+signal of the RTL of release 2.1 for MICRO_ROTATIONS 14, 16 and 18). The
+reset of a tile also needs one edge after its release, for ``op_half_q``.
+
+The drain must keep the edge 8 x ROW_DELAY + 6. The decision that covers it
+is taken in a cycle 8 at most two edges earlier, and issues fall in cycle 9,
+so the decisions after an issue come in cycles I + 9, I + 19, and so on.
+``TILE_DRAIN`` = 8 x ROW_DELAY + 4 keeps ``drain`` above zero in the last
+decision at or before edge 8 x ROW_DELAY + 4, which opens the gates through the
+end of that slot. Every value from 8 x ROW_DELAY - 1 to 8 x ROW_DELAY + 8 gives
+the same gating; ten cycles less loses the last slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - MICRO_ROTATIONS
+     - ROW_DELAY
+     - Last tile edge after the issue
+     - TILE_DRAIN
+     - Last clocked edge after an isolated issue
+     - Clocked edges for one isolated wave
+   * - 14
+     - 45
+     - 366
+     - 364
+     - 370
+     - 370 to 380
+   * - 15
+     - 45
+     - 366
+     - 364
+     - 370
+     - 370 to 380
+   * - 16
+     - 45
+     - 366
+     - 364
+     - 370
+     - 370 to 380
+   * - 17
+     - 55
+     - 446
+     - 444
+     - 450
+     - 450 to 460
+   * - 18
+     - 55
+     - 446
+     - 444
+     - 450
+     - 450 to 460
+
+The last column counts from the first clocked edge, which comes one to two
+slots before the issue, to the last one.
+
+Reset and test
+~~~~~~~~~~~~~~
+
+``tiles_awake`` and the four enable registers are set by the synchronized
+reset, so the gates are open while the reset is asserted, as every gate of
+the top is (``| resetting``), and a simulation that starts in reset with no
+``rst_n`` edge still gives the tiles their reset edges. ``drain`` is loaded
+with ``TILE_SETTLE`` = SLOT_CYCLES by the reset, so the gates stay open for
+two slots after the release while the tiles' registers settle. The scheduler's
+``phase`` and every tile's ``phase_q`` leave the reset together. In test mode
+the gate's test enable, on ``test_mode``, keeps it open in shift and capture.
+
+Example: a snapshot after a long idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has been idle for many slots: the tiles' clocks are stopped. The
+host offers a snapshot's five beats on consecutive cycles, and the first is
+accepted at the edge that ends cycle 2 of slot s. Cycles are named slot.phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Event
+   * - s.2 to s.6
+     - The five beats are accepted at the port, one at each edge.
+   * - s.3 to s.7
+     - Each beat is framed in the cycle after its edge. The last beat is framed
+       in s.7: ``wave_allocate`` is 1 and its word and tag enter the write
+       queue.
+   * - s.8
+     - ``waves_queued`` is 1, so ``wake`` is 1 in the slot's decision cycle;
+       ``tiles_awake`` rises at the edge that ends s.8.
+   * - s.9
+     - The enable registers rise at the edge that ends s.9. No issue yet: the
+       tag is not at the queue's head.
+   * - (s+1).0
+     - The gates' latches open while ``clk`` is low; the edge that ends
+       (s+1).0 is the tiles' first edge, and their ``phase_q`` counts from the
+       value it held when they stopped, which is 9 again after whole slots.
+   * - (s+1).9
+     - The snapshot issues; ``drain`` is loaded with 364 at the edge that ends
+       it and ``waves_queued`` returns to 0.
+   * - (s+2).0
+     - The feed drives the tag on tile 0's ``eastward_in_tag_valid``; tile 0
+       captures it at the edge that ends this cycle, nine edges after its
+       clock restarted.
+   * - (s+37).8
+     - ``drain`` reads 6: the gates stay open through (s+38).9.
+   * - (s+38).6
+     - Edge 366 after the issue, the last at which a tile register changes.
+   * - (s+38).8
+     - ``drain`` reads 0 and no wave is queued: ``tiles_awake`` falls.
+   * - (s+38).9
+     - The enable registers fall; the edge that ends this cycle is the tiles'
+       last.
+   * - (s+39).0 on
+     - The tiles' clocks are stopped until the next wave's decision.
+
+
 Sizing
 ------
 
@@ -811,9 +1014,23 @@ Clocking
 
 The clock enters on the west edge at the height of the feed band. A placed
 trunk runs to a root at the die's centre, then splits in two and in four, to a
-tap at each tile column. Each tap drives its tile's ``clk`` pin directly, so the
-four tiles see equal trunk delay and the tile-to-tile skew at the residual
-crossings stays within 0.2 ns. Every other sink of the top hangs on a branch
+tap at each tile column. Each tap drives its tile's clock gate beside the
+tile's ``clk`` pin, and a ``buf_4`` beside the pin drives the pin from the gate
+(Tiles' clock gates), so the four tiles see equal trunk delay and the
+tile-to-tile skew at the residual crossings stays within 0.2 ns. The gate and
+its buffer add about 0.34 ns at the slow corner, which the trunk gives up:
+since release 2.2 it has four buffers to the root, three to each half and
+none at the taps, against five, three and two before. The shorter trunk's
+routed wires add less to the clock stage's estimate than release 2.1's, so
+each tile's pin comes 0.04 to 0.05 ns later than release 2.1's at the clock
+stage (1.74 to 1.76 ns) and close to its routed arrival of 1.84 to 1.87 ns
+(run 051). The top's register groups keep release 2.1's common target of
+3.300 ns, and the reset synchronizer's branch starts at a buffer of its own
+where release 2.1's first trunk buffer stood. A trunk of three root buffers
+with the same halves put the routed pins 0.06 to 0.09 ns early, and one of
+four root buffers and two half buffers left the root's last edge at 0.202 ns
+against the 0.2 ns limit (run 051). A pin that still comes early at the clock
+stage is delayed ahead of its gate. Every other sink of the top hangs on a branch
 delayed to match the tile's internal insertion, which is read from the tile's
 Liberty view: the feed band's registers at each tap, each memory 0.2 to 0.3 ns
 earlier than its registers, and the logic band and buffers from the root.
@@ -1211,6 +1428,51 @@ trees ahead of their gates fell only from 3.45 to 3.27 mW: each reaches 24
 gates and 97 ungated control registers across the whole tile, its large
 buffers drive long wires near the clock limit, and making the others
 smaller moved the gates apart by more than the tile's hold allows (run 030).
+
+Release 2.1's idle power of 7.537 mW (run 047) splits as follows behind each
+tile's ``clk`` pin, which is what the tiles' clock gates of release 2.2 stop
+(run 051, ``make power-split``, from run 047's layouts):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Idle, behind each ``clk`` pin (mW)
+     - Tile 0
+     - Tile 1
+     - Tile 2
+     - Tile 3
+   * - Clock tree ahead of the tile's gates
+     - 0.790
+     - 0.790
+     - 0.790
+     - 0.790
+   * - Registers, in idle the ungated ones
+     - 0.258
+     - 0.258
+     - 0.258
+     - 0.258
+   * - The tile's clock gates (their clock pins)
+     - 0.045
+     - 0.045
+     - 0.045
+     - 0.045
+   * - Logic and buffers
+     - 0.002
+     - 0.002
+     - 0.002
+     - 0.002
+   * - Whole tile
+     - 1.096
+     - 1.096
+     - 1.096
+     - 1.096
+
+The four tiles take 4.384 mW of the 7.537 mW, and the top 3.151 mW, of which
+2.12 mW is its clock ahead of its gates. The plan's estimate of about 4.4 mW
+removed agrees. With the tiles' clocks stopped, idle is the top's share plus
+the new gates, their buffers and enable registers, and the trunk that still
+runs up to the gates.
 
 Spare cells
 -----------
