@@ -33,3 +33,7 @@ four_state_sim = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_
 # tb/run.sh builds it. $(call bench_verilate,FILELIST,DIR,LOG)
 bench_verilate = env -u MAKEFLAGS -u MFLAGS poppy verilate --binary --timing -Wno-fatal --top-module baffin_doa_tb \
     --x-initial unique --threads 1 --build-jobs $(VERIFY_THREADS) --Mdir $(2) -o baffin_doa_tb -f $(1) > $(3) 2>&1
+
+# The top's bench with a VCD of the whole design, four-state.
+# $(call bench_vcd,FILELIST,PLUSARGS,VCD,LOG)
+bench_vcd = poppy sim --threads 1 -f $(1) --top baffin_doa_tb $(2) -vcd $(3) > $(4) 2>&1
