@@ -240,3 +240,29 @@ tile-clock-check-faults:
 	        || missed=$$((missed + 1)); \
 	    printf '%-22s %s\n' $$fault "$$(tail -1 $(TILE_CLOCKS)/survey/$$fault.log)"; done; \
 	    echo "$$missed of $(words $(TILE_CLOCKS_SURVEY)) faults missed"; [ $$missed -eq 0 ]
+
+# Drain of the tiles' clocks: every tile signal of release 2.1's RTL traced on three
+# tests, for each sizing of the package, and the last edge that changes one after a
+# wave's tag. The cases' results are those of 14 micro-rotations, so the bench's own
+# verdict is not read at other sizes.
+.PHONY: tile-drain-trace
+TILE_DRAIN_SIZES := 14 16 18
+TILE_DRAIN_TESTS := idle first_after_reset spacing
+
+tile-drain-trace:
+	@for size in $(TILE_DRAIN_SIZES); do \
+	    folder=$(TILE_CLOCKS)/drain/$$size; rm -rf $$folder; mkdir -p $$folder; \
+	    git archive $(TILE_CLOCKS_BASELINE) rtl tb | tar -x -C $$folder || exit 1; \
+	    sed -i "s/MICRO_ROTATIONS = [0-9]*;/MICRO_ROTATIONS = $$size;/" $$folder/rtl/baffin_pkg.sv; \
+	    grep -q "MICRO_ROTATIONS = $$size;" $$folder/rtl/baffin_pkg.sv || { echo "FAIL: no sizing in $$folder"; exit 1; }; \
+	    { echo +define+FUNCTIONAL; echo $$folder/rtl/baffin_pkg.sv; ls $$folder/rtl/common/*.sv $$folder/rtl/tile/*.sv \
+	        $$folder/rtl/top/*.sv; printf '%s\n' $(TILE_CLOCKS_MODELS) $$folder/tb/baffin_doa_port_checker.sv \
+	        $$folder/tb/baffin_doa_tb.sv; } > $$folder/files.f; \
+	    for test in $(TILE_DRAIN_TESTS); do \
+	        $(call bench_vcd,$$folder/files.f,+test=$$test +period_ns=$(TILE_CLOCKS_PERIOD),$$folder/$$test.vcd,$$folder/$$test.log); \
+	        grep -q '^FIGURE cycles' $$folder/$$test.log || { echo "FAIL: $$test did not run at size $$size"; exit 1; }; \
+	        printf 'MICRO_ROTATIONS %s, %-18s ' $$size $$test; \
+	        $(PYTHON) verify/tile_clocks/last_tile_change.py $$folder/$$test.vcd | tail -1 || exit 1; \
+	        rm -f $$folder/$$test.vcd; \
+	    done; \
+	done
