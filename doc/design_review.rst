@@ -623,9 +623,9 @@ own reading of the gates' RTL, layout and checks.
      - medium
      - Every signal of the four tiles was traced in release 2.1's RTL on
        the idle, first-after-reset and spacing tests for MICRO_ROTATIONS 14,
-       16 and 18. The last change comes 8 x ROW_DELAY + 6 edges after the
-       issue, the closing of the last row's sequence clock, and a tile's
-       reset needs one edge after its release.
+       16 and 18. The last register change comes 8 x ROW_DELAY + 5 edges
+       after the issue, and the last row's sequence clock gate closes before
+       the next edge. A tile's reset needs one edge after its release.
      - Run 051, and the comparison failing with the drain one slot short.
    * - 57
      - With four root buffers and two half buffers the trunk met the tile

@@ -490,37 +490,39 @@ The lead therefore comes from the receiver. A wave's tag is allocated at
 least four cycles before its issue: the write queue takes the word at the
 edge after the allocation, the buffer's grant comes in the next cycle, the tag
 is written one cycle later, and the head loads from the tag count after that.
-The issue falls in a cycle 9. So an allocation in cycle 0 to 5 of the issue's
-slot or earlier is seen by the decision in that slot's cycle 8 (``wave_allocate``
-in that cycle, ``waves_queued`` after it), and the gates pass every edge from
-the one that ends the next cycle 0, which is the edge that captures the tag.
-An allocation in cycle 6 to 9 issues a slot later at the earliest, and the
-next slot's decision sees it. The tightest cases are an allocation in cycle 5
-with the issue in cycle 9 of the same slot, and an allocation in cycle 9 with
-the issue in cycle 9 of the next slot: in both the first edge that the gates
-pass is the one that captures the tag. There is no spare edge, so a lead one
-slot shorter loses the first tag. The first factor word and every residual
-follow the tag within the drain.
+The issue falls in a cycle 9. An allocation in cycle 0 to 5 of a slot can
+issue in that slot's cycle 9, and the decision in the same slot's cycle 8 sees
+it (``wave_allocate`` in that cycle, ``waves_queued`` after it), so the first
+edge that the gates pass is the one that ends the next cycle 0, which is the
+edge that captures the tag. An allocation in cycle 9 issues a slot later at
+the earliest, and the next slot's decision opens the gates for its capture
+edge in the same way. In all these cases there is no spare edge, so a lead
+one slot shorter loses the first tag. An allocation in cycle 6, 7 or 8 is
+seen by that slot's decision (in cycle 8 through ``wave_allocate`` itself),
+but cannot issue before the next slot, so the gates open a slot early. The
+first factor word and every residual follow the tag within the drain.
 
 Drain
 ~~~~~
 
 A wave's eight rows take ROW_DELAY cycles each (Schedule). Counted from the
 edge that ends the issue cycle (edge 0, at which tile 0's tag valid rises),
-the last edge at which any tile register changes is edge 8 x ROW_DELAY + 6:
-the sequence clock of the last row, tile 0's B-block row, closes then, after
-the row's last write-back, its residuals and any readout word, and after every
-other unit clock of the four tiles has drained (run 051 traced every tile
-signal of the RTL of release 2.1 for MICRO_ROTATIONS 14, 16 and 18). The
-reset of a tile also needs one edge after its release, for ``op_half_q``.
+the last edge at which any tile register changes is edge 8 x ROW_DELAY + 5,
+and the gate of the last row's sequence clock, in tile 0's B-block row,
+closes before the next edge. That comes after the row's last write-back, its
+residuals and any readout word, and after every other unit clock of the four
+tiles has drained (run 051 traced every tile signal of release 2.1's RTL for
+MICRO_ROTATIONS 14, 16 and 18 with ``make tile-drain-trace``, whose count
+includes the edge of that gate's closing, one more). The reset of a tile also
+needs one edge after its release, for ``op_half_q``.
 
-The drain must keep the edge 8 x ROW_DELAY + 6. The decision that covers it
-is taken in a cycle 8 at most two edges earlier, and issues fall in cycle 9,
-so the decisions after an issue come in cycles I + 9, I + 19, and so on.
-``TILE_DRAIN`` = 8 x ROW_DELAY + 4 keeps ``drain`` above zero in the last
-decision at or before edge 8 x ROW_DELAY + 4, which opens the gates through the
-end of that slot. Every value from 8 x ROW_DELAY - 1 to 8 x ROW_DELAY + 8 gives
-the same gating; ten cycles less loses the last slot.
+``TILE_DRAIN`` = 8 x ROW_DELAY + 4 keeps ``drain`` above zero in every cycle
+up to the one that ends with that last edge, so every decision that covers
+it sees the tiles awake. The decisions after an issue come in cycles I + 9,
+I + 19 and so on, because issues fall in cycle 9, and the last one that
+covers edge 8 x ROW_DELAY + 5 opens the gates through the end of its slot.
+Every value from 8 x ROW_DELAY - 1 to 8 x ROW_DELAY + 8 gives the same gating,
+and ten cycles less loses the last slot.
 
 .. list-table::
    :header-rows: 1
@@ -528,37 +530,37 @@ the same gating; ten cycles less loses the last slot.
 
    * - MICRO_ROTATIONS
      - ROW_DELAY
-     - Last tile edge after the issue
+     - Last edge that changes a tile register
      - TILE_DRAIN
      - Last clocked edge after an isolated issue
      - Clocked edges for one isolated wave
    * - 14
      - 45
-     - 366
+     - 365
      - 364
      - 370
      - 370 to 380
    * - 15
      - 45
-     - 366
+     - 365
      - 364
      - 370
      - 370 to 380
    * - 16
      - 45
-     - 366
+     - 365
      - 364
      - 370
      - 370 to 380
    * - 17
      - 55
-     - 446
+     - 445
      - 444
      - 450
      - 450 to 460
    * - 18
      - 55
-     - 446
+     - 445
      - 444
      - 450
      - 450 to 460
@@ -604,20 +606,21 @@ accepted at the edge that ends cycle 2 of slot s. Cycles are named slot.phase.
      - The enable registers rise at the edge that ends s.9. No issue yet: the
        tag is not at the queue's head.
    * - (s+1).0
-     - The gates' latches open while ``clk`` is low; the edge that ends
-       (s+1).0 is the tiles' first edge, and their ``phase_q`` counts from the
-       value it held when they stopped, which is 9 again after whole slots.
+     - The gates' latches open while ``clk`` is low, and the edge that ends
+       (s+1).0 is the tiles' first. Their ``phase_q`` has held 0 since the
+       last edge before the stop, which ended a cycle 9, and steps on with
+       the scheduler's ``phase``.
    * - (s+1).9
      - The snapshot issues; ``drain`` is loaded with 364 at the edge that ends
        it and ``waves_queued`` returns to 0.
    * - (s+2).0
      - The feed drives the tag on tile 0's ``eastward_in_tag_valid``; tile 0
-       captures it at the edge that ends this cycle, nine edges after its
+       captures it at the edge that ends this cycle, ten edges after its
        clock restarted.
    * - (s+37).8
      - ``drain`` reads 6: the gates stay open through (s+38).9.
-   * - (s+38).6
-     - Edge 366 after the issue, the last at which a tile register changes.
+   * - (s+38).4
+     - Edge 365 after the issue, the last at which a tile register changes.
    * - (s+38).8
      - ``drain`` reads 0 and no wave is queued: ``tiles_awake`` falls.
    * - (s+38).9
