@@ -42,8 +42,7 @@
     "top": "baffin_doa_tb",
     "files": [
       "tb/baffin_doa_port_checker.sv",
-      "tb/baffin_doa_tb.sv",
-      "tb/tile_clock_check.sv"
+      "tb/baffin_doa_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -601,12 +601,17 @@ own reading of the gates' RTL, layout and checks.
      - medium
      - The bound check (``tb/tile_clock_check.sv``) names only the tiles'
        ``clk``, input valid and tag valid pins, the gates' pins and the
-       block's ports, checks the enable slot by slot against the
-       specification's rule, and is listed with the bench's files in the
-       design description. The unit clock enables go into the comparison
-       with release 2.1.
-     - The bound check seen to fail with a gate's enable held high, and the
-       top's mutants.
+       block's ports, and checks the enable slot by slot against the
+       specification's rule. The unit clock enables go into the comparison
+       with release 2.1. Listed with the bench's files, the check stopped
+       the sign-off command's netlist runs, mutants, power and IR drop,
+       because the command flattens both netlists and the mutants' RTL, and
+       its design check refuses the bind (run 051). It therefore runs in our
+       own targets on the RTL and both netlists, and against 15 faulty
+       copies of the gates' logic, a 'tool:' row of ``signoff/pending``.
+     - ``make tile-clock-check``, ``make tile-clock-check-netlists`` and
+       ``make tile-clock-check-faults``, the check seen to fail with a gate's
+       enable held high, and the top's mutants without it.
    * - 55
      - The enable registers are set by the reset, and synthesis builds a set
        register from a reset register and an inverter, so the register's

@@ -152,7 +152,7 @@ four-state: $(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v
 # The comparison builds the bench with a trace recorder on this RTL and on
 # release 2.1's, whose tiles run on the ungated clock, and needs the same
 # trace in every sign-off run. The bound check runs with the bench as
-# sign-off builds it. Each self-test builds a faulty copy of the RTL, which
+# sign-off builds it, on the RTL and on the netlists. Each self-test builds a faulty copy of the RTL, which
 # its check must fail.
 .PHONY: tile-clock-compare tile-clock-compare-selftest tile-clock-check tile-clock-check-selftest \
     tile-clock-check-faults tile-clock-baseline
@@ -205,6 +205,33 @@ tile-clock-check:
 	@echo 'tile clocks: bound check on this RTL'
 	@$(call tile_clocks_build,.,$(TILE_CLOCKS_CHECK),$(TILE_CLOCKS)/check)
 	@$(call tile_clocks_runs,$(TILE_CLOCKS)/check,pass)
+
+# Bound check on the netlists: the synthesized top with the synthesized tile, and
+# the layouts' netlists (the routed ones in make signoff), cells from their
+# Liberty functions. The
+# sign-off command flattens a netlist before it runs the bench and flattens the
+# RTL for its mutants, so the tiles' pins that the check reads exist only here
+# and in the RTL.
+.PHONY: tile-clock-check-netlists
+TILE_CLOCKS_NETLIST_MODELS := $(VERIFY_BUILD)/cells/sg13g2_cells.v verify/scan/sg13g2_slgcp_1.sv \
+    $(foreach model,$(VERIFY_MEMORIES) RM_IHPSG13_1P_core_behavioral_bm_bist,$(VERIFY_KIT)/sg13g2_sram/verilog/$(model).v)
+
+# $(call tile_clocks_netlist_build,TILE_NETLIST,TOP_NETLIST,DIR)
+tile_clocks_netlist_build = mkdir -p $(3) && rm -rf $(3)/obj \
+    && printf '%s\n' +define+FUNCTIONAL $(TILE_CLOCKS_NETLIST_MODELS) $(1) $(2) $(TILE_CLOCKS_BENCH) $(TILE_CLOCKS_CHECK) \
+        > $(3)/files.f \
+    && { $(call bench_verilate,$(3)/files.f,$(3)/obj,$(3)/build.log) || { tail -20 $(3)/build.log; exit 1; }; }
+
+tile-clock-check-netlists: $(VERIFY_BUILD)/cells/sg13g2_cells.v $(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v \
+        $(VERIFY_BUILD)/netlists/baffin_doa/$(VERIFY_TOP_STITCHED).v
+	@$(call verify_require,$(VERIFY_TILE_FLOW)/1_synth.v,rot_tile-synth)
+	@$(call verify_require,$(VERIFY_TOP_FLOW)/1_synth.v,baffin_doa-synth)
+	@echo 'tile clocks: bound check on the synthesized netlists'
+	@$(call tile_clocks_netlist_build,$(VERIFY_TILE_FLOW)/1_synth.v,$(VERIFY_TOP_FLOW)/1_synth.v,$(TILE_CLOCKS)/synth)
+	@$(call tile_clocks_runs,$(TILE_CLOCKS)/synth,pass)
+	@echo 'tile clocks: bound check on the netlists of $(VERIFY_TILE_STITCHED) and $(VERIFY_TOP_STITCHED)'
+	@$(call tile_clocks_netlist_build,$(VERIFY_BUILD)/netlists/rot_tile/$(VERIFY_TILE_STITCHED).v,$(VERIFY_BUILD)/netlists/baffin_doa/$(VERIFY_TOP_STITCHED).v,$(TILE_CLOCKS)/layout)
+	@$(call tile_clocks_runs,$(TILE_CLOCKS)/layout,pass)
 
 # Faulty copies. A fault that its check misses fails the self-test.
 # $(call tile_clocks_fault_rule,FAULT)
