@@ -284,19 +284,19 @@ module cell_scheduler
   // Tiles' clocks
   // The tiles' clocks run while a snapshot or readout is queued, from the
   // cycle in which the receiver allocates its tag, and for TILE_DRAIN cycles
-  // after each issue. A wave's eight rows take ROW_DELAY cycles each, and the
-  // last row's sequence clock in tile 0 closes six edges later: the last edge
-  // that changes a tile register is the issue's edge plus 8 x ROW_DELAY + 6,
-  // after the wave's last write-back, residual and readout word and after
-  // every unit clock of the tiles has drained. The two edges of the enable
-  // path come off that. The decision is
+  // after each issue. A wave's eight rows take ROW_DELAY cycles each: the last
+  // edge that changes a tile register is the issue's edge plus
+  // 8 x ROW_DELAY + 5, in the last row's sequence clock in tile 0, after the
+  // wave's last write-back, residual and readout word and after every unit
+  // clock of the tiles has drained. TILE_DRAIN keeps the count above zero up
+  // to the cycle that ends with that edge. The decision is
   // registered only in the slot's cycle SLOT_CYCLES - 2, and two more edges
   // (the enable registers beside the gates and the gates' latches) bring it to
   // the tiles, so their clocks start with the edge that ends a slot's cycle 0
   // and stop after the edge that ends a cycle SLOT_CYCLES - 1: every stop
   // removes whole slots and the tiles' frame phase stays in step. The gates
   // stay open in reset and for TILE_SETTLE cycles after its release.
-  localparam int TILE_DRAIN = 8 * ROW_DELAY + 6 - 2;
+  localparam int TILE_DRAIN = 8 * ROW_DELAY + 4;
   localparam int TILE_SETTLE = SLOT_CYCLES;
   localparam int DRAIN_BITS = $clog2(TILE_DRAIN + 1);
 
