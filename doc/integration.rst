@@ -602,6 +602,106 @@ other level's from its own release run, into ``build/eco/NAME/flat``. None
 of these targets starts the layout flow: a missing input stops them with the
 name of the target that makes it.
 
+Release 2.2: the tiles' clocks stopped in idle
+----------------------------------------------
+
+Release 2.2 is release 2.1 with a clock gate in front of each tile's ``clk``
+pin, so that the four tiles' clocks stop while no snapshot or readout is
+queued or in flight. It is a drop-in for release 2.1: the outline, the pins
+(the abstract compare with release 1.3 passes), the supply grid, the SRAMs'
+places, the fill with its setback, the port budgets and the constraints are
+release 2.1's, and the tiles are release 2.1's digest for digest (DEF
+e9a1b96f107a38c61d019033a211128d, GDS 96435de2fa264da35b6916cd73d69168).
+
+Nothing changes at the ports. The tiles' clocks restart from the receiver's
+allocation of a wave's tag, early enough for the wave's first edge, and
+stop 370 edges after the last issue, always in whole slots of 10 cycles.
+Every output port, in every cycle of the twelve bench runs and the power
+workloads, equals release 2.1's (``make tile-clock-compare``). A readout
+that waits for a free packet slot keeps the tiles clocked while the host
+stalls the result port. The gates are open while ``rst_n`` is asserted and
+for two slots after its release, and in test mode, shift and capture alike,
+so the 20 scan chains and the reset behave as before. The top's four chains
+hold 21 more flops, the gates' enable registers and the scheduler's count
+and drain.
+
+The clock that the chip sees is release 2.1's. Each gate and the ``buf_4``
+behind it took the place of trunk buffers, so each tile's ``clk`` pin, and
+with it the tiles' registers, keeps release 2.1's arrival within 0.035 ns
+(run 052). The block's clock latency, the mean arrival at the top's
+registers from which the port budgets count, is 3.278 ns at the slow
+corner, 0.015 ns later than release 2.1's 3.263 ns, 2.027 against 2.016 ns
+typical and 1.318 against 1.313 ns fast. The views are written as for
+release 2.1, and their port timing is within these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (slow corner)
+     - Release 2.1
+     - Release 2.2
+     - Limit
+   * - Tiles' ``clk`` pins (ns)
+     - 1.841 to 1.871
+     - 1.870 to 1.886
+     - 2.1's, within 0.05
+   * - Mean arrival at the top's registers (ns)
+     - 3.263
+     - 3.278
+     -
+   * - ``rst_n`` recovery slack (ns)
+     - +0.288
+     - +0.217
+     - 0
+   * - Flat skew without and with fill (ns)
+     - 0.659, 0.683
+     - 0.611, 0.628
+     - 0.7
+   * - Flat setup without and with fill (ns)
+     - +0.273, +0.181
+     - +0.186, +0.008
+     - 0
+
+The flat setup with fill is thin. Its worst path runs from ``scan_in[17]``
+through the input's buffer chain to the first flop of the top's chain 17,
+which the fill's coupling slows by 0.18 ns. That path carries data only in
+scan shift, where every path has over 20 ns to spare, but the functional
+mode times it with the port's functional budget.
+
+Standard-cell power, with release 2.1's workloads (run 052):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load (mW)
+     - Release 2.1
+     - Release 2.2
+     - Limit
+   * - Full load, one update every 10 cycles
+     - 147.349
+     - 147.346
+     - 148.1
+   * - Quarter load, one every 40
+     - 45.943
+     - 45.982
+     - 46.2
+   * - Idle
+     - 7.537
+     - 3.067
+     - 4.5
+
+Idle falls by 4.47 mW: the four tiles' clock trees ahead of their gates,
+their ungated registers and their gates' clock pins stop. What is left is
+the top's own clock ahead of its gates and its ungated registers. Full and
+quarter load do not change, since a wave keeps the tiles clocked for 370 to
+380 cycles and updates come every 10 or 40.
+
+A later metal-only change to a gate's enable is timed with its fill as in
+release 2.1. The trial on the 2.2 top (run 053) routes tile 2's enable
+through a spare buffer 363 um away in the logic band.
+
 Release 2.1: filled layouts
 ---------------------------
 
