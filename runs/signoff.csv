@@ -5,19 +5,19 @@ baffin_doa,bench_spacing16_cycles_per_update,10
 baffin_doa,bench_spacing1_cycles_per_update,60
 baffin_doa,bench_spacing6_cycles_per_update,10
 baffin_doa,bench_spacing8_cycles_per_update,10
-baffin_doa,cell_area_um2,462414
+baffin_doa,cell_area_um2,465363
 baffin_doa,core_area_um2,7.48973e+06
 baffin_doa,die_area_um2,7.66784e+06
 baffin_doa,excepted_endpoints,8
 baffin_doa,exceptions,6
-baffin_doa,hold_slack_ns,0.061525
+baffin_doa,hold_slack_ns,0.075174
 baffin_doa,max_delays_ns,8.5
 baffin_doa,period_ns,8
-baffin_doa,power_mw,148.752
-baffin_doa,setup_slack_ns,0.288269
-baffin_doa,synth_cells,11986
-baffin_doa,timed_endpoints,23732
-baffin_doa,wire_length_um,1.90562e+06
+baffin_doa,power_mw,148.692
+baffin_doa,setup_slack_ns,0.217172
+baffin_doa,synth_cells,12109
+baffin_doa,timed_endpoints,23870
+baffin_doa,wire_length_um,1.9368e+06
 eco_counter_mode,bench_cycles,9176
 eco_counter_mode,bench_cycles_per_update,10
 eco_counter_mode,bench_spacing16_cycles_per_update,10
