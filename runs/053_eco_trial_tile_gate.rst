@@ -8,12 +8,13 @@ the gate's ``GATE`` pin from the net ``_01568_`` (the inverter behind
 ``tile2_clock_enable``) to ``spare_05_buf_2``, whose input takes
 ``_01568_``. Spare group 05 stands in the logic band 363 um above the gate,
 so the enable crosses the feed band twice. The change keeps the function and
-is not released. It ran on 2026-12-25 on the working build of commit
-d116e45, the release commit, whose top DEF (MD5
+is not released. It ran on 2026-12-25 on the working build made by run
+051's ``make signoff`` from the flow of ccd853f, whose top DEF (MD5
 227e9037c17eb6d0fc1576d93fdd88dc) and filled GDS (MD5
 01e4a05659c9574fdaf42f01a71c3407) the patch names, with the tile's DEF
-e9a1b96f107a38c61d019033a211128d. Run 052 rebuilt both from a clean
-checkout with the same digests.
+e9a1b96f107a38c61d019033a211128d. The patch was committed in d116e45, the
+release commit, and the release run 052 built the same digests from a clean
+checkout.
 
 .. list-table::
    :header-rows: 1
