@@ -187,7 +187,8 @@ Own checks
      - The RTL top and the tile's netlist from X: no control output unknown
        after reset
    * - ``make clock-gating``
-     - Share of flops behind a clock gate, at least 90%
+     - Share of flops behind a clock gate, at least 90% at each level, and
+       the flat share with the tiles' ``clk`` gates counted
    * - ``make power-ratios``
      - Standard-cell power of the workload, quarter and idle runs on the
        final netlists; idle at most 15% and quarter at most 40% of full load.
@@ -222,6 +223,26 @@ Own checks
      - The top's slow and fast Liberty models against flat timing: snapshot
        setup and hold, result clock-to-output, clock insertion, each within
        0.05 ns or 5% (``verify/liberty/check_liberty.py``)
+   * - ``make tile-clock-compare``
+     - The twelve bench runs on this RTL and on release 2.1's (commit
+       1b7d6b3): every output port and every tile's unit clock enables equal
+       in every cycle. ``make tile-clock-compare-selftest`` shows it failing
+       with the tiles' drain one slot short and with their lead one slot
+       short (``verify/tile_clocks/``)
+   * - ``make tile-clock-check``, ``tile-clock-check-netlists``
+     - The bound check of the tiles' clock gates (``tb/tile_clock_check.sv``)
+       with the twelve bench runs on the RTL, on the synthesized netlists
+       and on the routed ones: no tile input valid or tag valid while the
+       tile's clock is stopped, and each gate's enable as the slot rule
+       gives it in every cycle. ``make tile-clock-check-selftest`` shows it
+       failing with tile 0's enable held high, and ``make
+       tile-clock-check-faults`` runs it on 15 faulty copies of the gates'
+       logic, each of which it must catch
+   * - ``make tile-drain-trace``
+     - Release 2.1's RTL at 14, 16 and 18 micro-rotations with every tile
+       signal traced, and the last edge at which one changes after a wave's
+       tag, which sets the tiles' drain. Run once (run 051), not part of
+       ``make signoff``
    * - ``make baffin_doa-antenna-strict``
      - The kit's antenna deck made stricter (only a diode on a gate's own net
        protects it) on the top's final GDS, tiles and SRAMs included; no
