@@ -408,7 +408,9 @@ keeps idle power under 15% and quarter-load power under 40% of full-load
 standard-cell power. The gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with the test enable on ``test_mode``. An enable comes
 from a register through at most two gates, because the gate's own clock
-insertion comes off its setup time.
+insertion comes off its setup time. From release 2.2 a gate at each tile's
+``clk`` pin also stops the whole tile between waves (Tiles' clock gates), so
+every flop of the tiles sits behind a gate of the top as well as its own.
 
 Two of the receiver's gates are outside that rule. The port registers' gate
 is the one whose enable comes from a port. It opens on ``snapshot_valid`` and
