@@ -32,8 +32,8 @@ ASSERTION = re.compile(r"\w+\s*:\s*assert\s+property\b[^;]*;|\bassert\s*\([^;]*;
 # name: (what, [(file, text, replacement)])
 FAULTS = {
     "drain_short": ("TILE_DRAIN ten cycles less", [
-        (SCHEDULER, "localparam int TILE_DRAIN = 8 * ROW_DELAY + 6 - 2;",
-         "localparam int TILE_DRAIN = 8 * ROW_DELAY + 6 - 2 - SLOT_CYCLES;")]),
+        (SCHEDULER, "localparam int TILE_DRAIN = 8 * ROW_DELAY + 4;",
+         "localparam int TILE_DRAIN = 8 * ROW_DELAY + 4 - SLOT_CYCLES;")]),
     "lead_short": ("allocation and queue seen one slot late", [
         (SCHEDULER, WAKE, LATE_WAKE)]),
     "enable_stuck": ("tile 0's enable register tied to 1", [
@@ -47,8 +47,8 @@ FAULTS = {
         (SCHEDULER, "drain <= DRAIN_BITS'(TILE_DRAIN);", "drain <= DRAIN_BITS'(TILE_DRAIN) | DRAIN_BITS'(32);"),
         (SCHEDULER, "drain <= drain - DRAIN_BITS'(1);", "drain <= (drain - DRAIN_BITS'(1)) | DRAIN_BITS'(32);")]),
     "drain_long": ("TILE_DRAIN ten cycles more", [
-        (SCHEDULER, "localparam int TILE_DRAIN = 8 * ROW_DELAY + 6 - 2;",
-         "localparam int TILE_DRAIN = 8 * ROW_DELAY + 6 - 2 + SLOT_CYCLES;")]),
+        (SCHEDULER, "localparam int TILE_DRAIN = 8 * ROW_DELAY + 4;",
+         "localparam int TILE_DRAIN = 8 * ROW_DELAY + 4 + SLOT_CYCLES;")]),
     "settle_short": ("no settle after reset", [
         (SCHEDULER, "localparam int TILE_SETTLE = SLOT_CYCLES;", "localparam int TILE_SETTLE = 0;")]),
     "decision_phase": ("decision taken in cycle 7", [
