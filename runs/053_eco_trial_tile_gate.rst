@@ -12,9 +12,9 @@ is not released. It ran on 2026-12-25 on the working build made by run
 051's ``make signoff`` from the flow of ccd853f, whose top DEF (MD5
 227e9037c17eb6d0fc1576d93fdd88dc) and filled GDS (MD5
 01e4a05659c9574fdaf42f01a71c3407) the patch names, with the tile's DEF
-e9a1b96f107a38c61d019033a211128d. The patch was committed in d116e45, the
-release commit, and the release run 052 built the same digests from a clean
-checkout.
+e9a1b96f107a38c61d019033a211128d. The patch was committed in d116e45, before
+the release commit, and the release run 052 built the same digests from a
+clean checkout.
 
 .. list-table::
    :header-rows: 1
