@@ -1479,6 +1479,15 @@ removed agrees. With the tiles' clocks stopped, idle is the top's share plus
 the new gates, their buffers and enable registers, and the trunk that still
 runs up to the gates.
 
+Release 2.2 measures 147.346, 45.982 and 3.067 mW at full load, quarter
+load and idle (run 052), against release 2.1's 147.349, 45.943 and
+7.537 mW. In idle the four tiles take 0.022 mW and the top 3.045 mW: its
+clock ahead of its gates is 1.995 mW, with a shorter trunk and longer delay
+chains than release 2.1's, and its four new gates, enable registers and
+``buf_4`` add about 0.03 mW. Release 2.2 may add at most 0.5% to release
+2.1 at full and quarter load (148.1 and 46.2 mW) and must stay at most
+4.5 mW idle, beside the grade's limits.
+
 Spare cells
 -----------
 

@@ -540,3 +540,43 @@ the adjusted capacity. Area is standard-cell area.
      - 0, density passes
      - 462,414
      - trial change
+   * - 051
+     - top
+     - tiles' clock gates, trunk trials A to C
+     - +0.217
+     - 0
+     - +0.075
+     -
+     - 0
+     - 465,363
+     - tiles' clock gates
+   * - 052
+     - both
+     - release 2.2
+     - +0.787 / +0.217
+     - 0 / 0
+     - +0.029 / +0.075
+     -
+     - 0 / 0, density passes
+     - 443,984 / 465,363
+     - release 2.2
+   * - 053
+     - top
+     - metal-only trial on 2.2, a tile gate's enable
+     - +0.218
+     - 0
+     - +0.081
+     -
+     -
+     - 465,363
+     - trial change
+   * - 054
+     - top
+     - extra DRC, stricter antenna on 2.2
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - decks on 2.2
