@@ -569,9 +569,10 @@ own reading of the gates' RTL, layout and checks.
        or below, since the 8.5 ns bound ignores clock latency.
      - high
      - The gate and its buffer take the place of trunk delay: the trunk gave
-       up two root buffers and both tap buffers, so each tile's ``clk`` pin
-       keeps release 2.1's arrival, and the clock stage pads ahead of the
-       gate to 2.1's figure if the trunk comes out early.
+       up a root buffer and both tap buffers, so each tile's ``clk`` pin
+       keeps release 2.1's arrival, the common target stays 2.1's 3.300 ns,
+       the reset synchronizer's branch starts where 2.1's did, and the clock
+       stage pads ahead of a gate whose pin comes out early.
      - Each tile pin's arrival, the mean arrival and the ``rst_n`` recovery
        slack recorded against release 2.1's, and the flat skew with fill.
    * - 52
@@ -633,10 +634,14 @@ own reading of the gates' RTL, layout and checks.
        the next edge. A tile's reset needs one edge after its release.
      - Run 051, and the comparison failing with the drain one slot short.
    * - 57
-     - With four root buffers and two half buffers the trunk met the tile
-       pins' arrival, but the root's last buffer drove two longer wires and
-       its edge reached 0.202 ns.
+     - The trunk's delay at the clock stage does not carry over to the routed
+       pins: with three root buffers the pins matched release 2.1's estimate
+       but routed up to 0.09 ns early, once the reset branch had a buffer of
+       its own, and with four root buffers and two half buffers the root's
+       last edge reached 0.202 ns.
      - medium
-     - Three root buffers, three half buffers and none at the taps, whose
-       edges stay within release 2.1's 0.179 ns.
-     - Run 051, and the clock transition check at sign-off.
+     - Four root buffers, three half buffers and none at the taps, whose
+       edges stay within release 2.1's 0.179 ns, with the pins compared
+       routed, not at the clock stage.
+     - Run 051 (layouts A to C), run 052's clock report, and the clock
+       transition check at sign-off.
