@@ -632,7 +632,9 @@ with it the tiles' registers, keeps release 2.1's arrival within 0.035 ns
 registers from which the port budgets count, is 3.278 ns at the slow
 corner, 0.015 ns later than release 2.1's 3.263 ns, 2.027 against 2.016 ns
 typical and 1.318 against 1.313 ns fast. The views are written as for
-release 2.1, and their port timing is within these differences.
+release 2.1 (``make handoff``), and their Liberty models agree with flat
+timing in 534 of 534 figures at each corner (run 052). They were not
+compared with release 2.1's views arc by arc.
 
 .. list-table::
    :header-rows: 1
