@@ -37,3 +37,14 @@ bench_verilate = env -u MAKEFLAGS -u MFLAGS poppy verilate --binary --timing -Wn
 # The top's bench with a VCD of the whole design, four-state.
 # $(call bench_vcd,FILELIST,PLUSARGS,VCD,LOG)
 bench_vcd = poppy sim --threads 1 -f $(1) --top baffin_doa_tb $(2) -vcd $(3) > $(4) 2>&1
+
+# Another bench top, four-state, and through the simulator's Verilator
+# interface. $(call bench_sim,FILELIST,TOP,PLUSARGS,LOG)
+bench_sim = poppy sim --threads 1 -f $(1) --top $(2) $(3) > $(4) 2>&1
+
+# $(call bench_verilate_top,TOP,FILELIST,DIR,LOG)
+bench_verilate_top = env -u MAKEFLAGS -u MFLAGS poppy verilate --binary --timing -Wno-fatal --top-module $(1) \
+    --x-initial unique --threads 1 --build-jobs $(VERIFY_THREADS) --Mdir $(3) -o $(1) -f $(2) > $(4) 2>&1
+
+# The simulator's line for a failed assertion or $error in the RTL
+bench_sim_rtl_error := ^ERROR: [^ ]*rtl/
