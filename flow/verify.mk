@@ -293,3 +293,62 @@ tile-drain-trace:
 	        rm -f $$folder/$$test.vcd; \
 	    done; \
 	done
+
+# Scan test entered with work in flight. The bench of its own runs four-state
+# under the simulator and in its Verilator build, on this RTL and, for the
+# self-test, on release 2.2's, whose functional assertions stay on in scan test
+# and must fire there.
+.PHONY: scan-entry scan-entry-selftest
+.NOTPARALLEL: scan-entry scan-entry-selftest
+SCAN_ENTRY := $(VERIFY_BUILD)/scan_entry
+SCAN_ENTRY_BENCH := tb/baffin_doa_scan_tb.sv
+SCAN_ENTRY_SEEDS := 1 2 3 4
+SCAN_ENTRY_PERIOD := 8.0
+# release 2.2's commit (v2.2), named by its hash since a clone may come without tags
+SCAN_ENTRY_BEFORE ?= 9cf1fcd
+
+# $(call scan_entry_build,RTL_ROOT,DIR)
+scan_entry_build = mkdir -p $(2) && rm -rf $(2)/obj \
+    && { echo +define+FUNCTIONAL && echo $(1)/rtl/baffin_pkg.sv \
+         && ls $(1)/rtl/common/*.sv $(1)/rtl/tile/*.sv $(1)/rtl/top/*.sv \
+         && printf '%s\n' $(TILE_CLOCKS_MODELS) $(SCAN_ENTRY_BENCH); } > $(2)/files.f \
+    && { $(call bench_verilate_top,baffin_doa_scan_tb,$(2)/files.f,$(2)/obj,$(2)/build.log) \
+         || { tail -20 $(2)/build.log; exit 1; }; }
+
+# Every seed in both builds, a line each. A run passes with exit 0, BENCH PASS
+# last and no error line. $(call scan_entry_runs,DIR,EXPECT) with EXPECT pass,
+# or assertion for runs that must each stop on an assertion of the RTL.
+scan_entry_runs = failed=0; \
+    for seed in $(SCAN_ENTRY_SEEDS); do \
+        plusargs="+seed=$$seed +period_ns=$(SCAN_ENTRY_PERIOD)"; \
+        for simulator in verilator four-state; do \
+            log=$(1)/$$simulator.$$seed.log; \
+            if [ $$simulator = verilator ]; then $(1)/obj/baffin_doa_scan_tb $$plusargs > $$log 2>&1; \
+            else $(call bench_sim,$(1)/files.f,baffin_doa_scan_tb,$$plusargs,$$log); fi; status=$$?; \
+            last=$$(grep -v '^- ' $$log | tail -n 1); \
+            if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+                && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '$(bench_sim_rtl_error)' $$log; then verdict=pass; \
+            elif grep -q -e 'Assertion failed in' -e '$(bench_sim_rtl_error)' $$log; then verdict=assertion; \
+            else verdict=fail; fi; \
+            printf '%-10s seed %s  %-9s %s\n' $$simulator $$seed $$verdict \
+                "$$(grep -m 1 -e 'Assertion failed' -e '$(bench_sim_rtl_error)' -e 'BENCH' $$log | cut -c1-110)"; \
+            [ $$verdict = $(2) ] || failed=$$((failed + 1)); \
+        done; \
+    done
+
+scan-entry:
+	@echo 'scan entry: this RTL'
+	@$(call scan_entry_build,.,$(SCAN_ENTRY)/rtl)
+	@$(call scan_entry_runs,$(SCAN_ENTRY)/rtl,pass); \
+	    if [ $$failed -eq 0 ]; then echo 'PASS: every run passes'; else echo "FAIL: $$failed runs failed"; exit 1; fi
+
+scan-entry-selftest:
+	@echo 'scan entry: release 2.2 ($(SCAN_ENTRY_BEFORE)), whose assertions stay on in scan test'
+	@git rev-parse -q --verify '$(SCAN_ENTRY_BEFORE)^{commit}' > /dev/null \
+	    || { echo 'FAIL: no commit $(SCAN_ENTRY_BEFORE) in this repository'; exit 1; }
+	@rm -rf $(SCAN_ENTRY)/before && mkdir -p $(SCAN_ENTRY)/before
+	@git archive $(SCAN_ENTRY_BEFORE) rtl | tar -x -C $(SCAN_ENTRY)/before
+	@$(call scan_entry_build,$(SCAN_ENTRY)/before,$(SCAN_ENTRY)/before)
+	@$(call scan_entry_runs,$(SCAN_ENTRY)/before,assertion); \
+	    if [ $$failed -eq 0 ]; then echo 'PASS: every run stops on an assertion of the RTL'; \
+	    else echo "FAIL: $$failed runs did not stop on an assertion"; exit 1; fi
