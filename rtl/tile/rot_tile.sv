@@ -502,11 +502,25 @@ module rot_tile
     end
   end
 
-  // Checks
+  // Checks are off in scan test and until the reset that follows it, since
+  // test mode opens every clock gate and the functional state is free
+  logic scan_seen;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end else begin
+      scan_seen <= scan_seen | test_mode;
+    end
+  end
+
+  assign checks_off = !rst_n || test_mode || scan_seen;
+
   // Sampled at the clock, so that a random start state before the first
   // reset edge is not judged
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!checks_off) begin
       assert (!op_valid || (op_row ? west_data_valid_q[west_delay] : east_data_valid_q))
         else $error("operation without its residual element");
       assert (!(east_data_valid_q && west_data_valid_q[west_delay]))

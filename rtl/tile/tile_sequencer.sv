@@ -418,10 +418,25 @@ module tile_sequencer
     endcase
   end
 
+  // Checks are off in scan test and until the reset that follows it, since
+  // test mode opens every clock gate and the functional state is free
+  logic scan_seen;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end else begin
+      scan_seen <= scan_seen | test_mode;
+    end
+  end
+
+  assign checks_off = !rst_n || test_mode || scan_seen;
+
   // Sampled at the clock, so that a random start state before the first
   // reset edge is not judged
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!checks_off) begin
       assert (!tag_valid[0] || phase_q == east_phase)
         else $error("row tag from the west off its frame phase");
       assert (!tag_valid[1] || phase_q == west_phase)

@@ -344,21 +344,36 @@ module cell_scheduler
     end
   end
 
+  // Checks are off in scan test and until the reset that follows it, since
+  // test mode opens every clock gate and the functional state is free
+  logic scan_seen;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end else begin
+      scan_seen <= scan_seen | test_mode;
+    end
+  end
+
+  assign checks_off = !rst_n || test_mode || scan_seen;
+
   // Spacing, checked on the slot clock against the issues themselves
   for (genvar k = 1; k < SPACING_SLOTS; k++) begin : g_spacing_check
-    spacing_kept : assert property (@(posedge history_clk) disable iff (!rst_n)
+    spacing_kept : assert property (@(posedge history_clk) disable iff (checks_off)
       issue |-> !($past(issue, k) && $past(issue_cell, k) == issue_cell));
   end
 
   for (genvar k = 1; k < READOUT_SPACING_SLOTS; k++) begin : g_readout_spacing_check
-    readout_spacing_kept : assert property (@(posedge history_clk) disable iff (!rst_n)
+    readout_spacing_kept : assert property (@(posedge history_clk) disable iff (checks_off)
       (issue && issue_readout) |-> !$past(issue && issue_readout, k));
   end
 
-  issue_on_boundary    : assert property (@(posedge clk) disable iff (!rst_n) issue |-> phase == 4'(SLOT_CYCLES - 1));
-  slot_available  : assert property (@(posedge clk) disable iff (!rst_n) (issue && issue_readout) |-> slots_busy < 4'(PACKET_SLOTS));
-  waves_bounded   : assert property (@(posedge clk) disable iff (!rst_n) waves_queued <= 7'd64);
-  issue_awake     : assert property (@(posedge clk) disable iff (!rst_n) issue |-> tiles_awake);
-  slot_accounting : assert property (@(posedge clk) disable iff (!rst_n) slot_free |-> slots_busy != 4'd0);
+  issue_on_boundary    : assert property (@(posedge clk) disable iff (checks_off) issue |-> phase == 4'(SLOT_CYCLES - 1));
+  slot_available  : assert property (@(posedge clk) disable iff (checks_off) (issue && issue_readout) |-> slots_busy < 4'(PACKET_SLOTS));
+  waves_bounded   : assert property (@(posedge clk) disable iff (checks_off) waves_queued <= 7'd64);
+  issue_awake     : assert property (@(posedge clk) disable iff (checks_off) issue |-> tiles_awake);
+  slot_accounting : assert property (@(posedge clk) disable iff (checks_off) slot_free |-> slots_busy != 4'd0);
 
 endmodule

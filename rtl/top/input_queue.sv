@@ -197,8 +197,23 @@ module input_queue
   // Words are free up to the first one that is still to be read
   assign free_pointer = feed_busy ? feed_free_address : head_address;
 
-  one_access     : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({feed_grant, configuration_read_grant, write_grant}));
-  pop_valid_head : assert property (@(posedge clk) disable iff (!rst_n) head_pop |-> head_valid);
-  tags_bounded   : assert property (@(posedge clk) disable iff (!rst_n) tag_count <= 7'(TAG_ENTRIES));
+  // Checks are off in scan test and until the reset that follows it, since
+  // test mode opens every clock gate and the functional state is free
+  logic scan_seen;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end else begin
+      scan_seen <= scan_seen | test_mode;
+    end
+  end
+
+  assign checks_off = !rst_n || test_mode || scan_seen;
+
+  one_access     : assert property (@(posedge clk) disable iff (checks_off) $onehot0({feed_grant, configuration_read_grant, write_grant}));
+  pop_valid_head : assert property (@(posedge clk) disable iff (checks_off) head_pop |-> head_valid);
+  tags_bounded   : assert property (@(posedge clk) disable iff (checks_off) tag_count <= 7'(TAG_ENTRIES));
 
 endmodule

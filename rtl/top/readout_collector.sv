@@ -179,6 +179,21 @@ module readout_collector
     .gated_clk(collector_clk)
   );
 
+  // Checks are off in scan test and until the reset that follows it, since
+  // test mode opens every clock gate and the functional state is free
+  logic scan_seen;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end else begin
+      scan_seen <= scan_seen | test_mode;
+    end
+  end
+
+  assign checks_off = !rst_n || test_mode || scan_seen;
+
   // Tile queues
   logic [3:0]                queue_nonempty;
   logic [3:0]                queue_pop;
@@ -283,7 +298,7 @@ module readout_collector
     assign head_diagonal[t]  = entry_diagonal[queue_read];
     assign head_data[t]      = entry_data[queue_read];
 
-    queue_bounded : assert property (@(posedge collector_clk) disable iff (!rst_n)
+    queue_bounded : assert property (@(posedge collector_clk) disable iff (checks_off)
       capture_valid |-> (queue_count < 3'(QUEUE_DEPTH) || queue_pop[t]));
   end
 
@@ -479,7 +494,7 @@ module readout_collector
     end
   end
 
-  one_access  : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({header_grant, tile_grant, result_read_grant}));
-  words_bound : assert property (@(posedge clk) disable iff (!rst_n) counted |-> word_count[counted_slot] < 5'(PACKET_WORDS - 1));
+  one_access  : assert property (@(posedge clk) disable iff (checks_off) $onehot0({header_grant, tile_grant, result_read_grant}));
+  words_bound : assert property (@(posedge clk) disable iff (checks_off) counted |-> word_count[counted_slot] < 5'(PACKET_WORDS - 1));
 
 endmodule

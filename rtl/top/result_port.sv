@@ -166,8 +166,23 @@ module result_port
     end
   end
 
-  queue_bounded : assert property (@(posedge clk) disable iff (!rst_n) pipe_valid[2] |-> (queue_count < 3'(QUEUE_DEPTH) || queue_pop));
-  beat_held     : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks are off in scan test and until the reset that follows it, since
+  // test mode opens every clock gate and the functional state is free
+  logic scan_seen;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end else begin
+      scan_seen <= scan_seen | test_mode;
+    end
+  end
+
+  assign checks_off = !rst_n || test_mode || scan_seen;
+
+  queue_bounded : assert property (@(posedge clk) disable iff (checks_off) pipe_valid[2] |-> (queue_count < 3'(QUEUE_DEPTH) || queue_pop));
+  beat_held     : assert property (@(posedge clk) disable iff (checks_off)
     (result_valid && !result_ready) |=> (result_valid && $stable(result_data) && $stable(result_last)));
 
 endmodule

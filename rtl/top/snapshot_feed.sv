@@ -203,8 +203,23 @@ module snapshot_feed
     data <= {convert(channel[31:16], word_shift), convert(channel[15:0], word_shift)};
   end
 
+  // Checks are off in scan test and until the reset that follows it, since
+  // test mode opens every clock gate and the functional state is free
+  logic scan_seen;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end else begin
+      scan_seen <= scan_seen | test_mode;
+    end
+  end
+
+  assign checks_off = !rst_n || test_mode || scan_seen;
+
   // Timing at tile 0
-  tag_on_boundary : assert property (@(posedge clk) disable iff (!rst_n) tag_valid |-> phase == 4'd0);
+  tag_on_boundary : assert property (@(posedge clk) disable iff (checks_off) tag_valid |-> phase == 4'd0);
 
   // Samples in exactly cycles c + 6 to c + 13 after a snapshot's tag
   logic update_tag;
@@ -212,15 +227,15 @@ module snapshot_feed
   assign update_tag = tag_valid & ~tag[TAG_READOUT_BIT];
 
   // A reset in between ends the wave, so it is checked for every four cycles
-  samples_start : assert property (@(posedge clk) disable iff (!rst_n)
+  samples_start : assert property (@(posedge clk) disable iff (checks_off)
     ($past(update_tag, TAG_LEAD) && $past(rst_n, 4)) |-> data_valid);
 
   for (genvar k = 1; k < 8; k++) begin : g_sample_check
-    samples_follow : assert property (@(posedge clk) disable iff (!rst_n)
+    samples_follow : assert property (@(posedge clk) disable iff (checks_off)
       ($past($past(update_tag, TAG_LEAD), k) && $past(rst_n, 4) && $past(rst_n, 8) && $past($past(rst_n, 6), 6)) |-> data_valid);
   end
 
-  samples_placed : assert property (@(posedge clk) disable iff (!rst_n)
+  samples_placed : assert property (@(posedge clk) disable iff (checks_off)
     data_valid |-> ($past(update_tag, TAG_LEAD) || $past($past(update_tag, TAG_LEAD), 1) || $past($past(update_tag, TAG_LEAD), 2)
                     || $past($past(update_tag, TAG_LEAD), 3) || $past($past(update_tag, TAG_LEAD), 4)
                     || $past($past(update_tag, TAG_LEAD), 5) || $past($past(update_tag, TAG_LEAD), 6)

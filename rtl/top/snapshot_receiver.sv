@@ -355,8 +355,23 @@ module snapshot_receiver
     end
   end
 
-  write_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n) push |-> queue_count < 3'(QUEUE_DEPTH));
-  tag_queue_bounded   : assert property (@(posedge clk) disable iff (!rst_n) tags_allocated <= 7'd64);
-  buffer_bounded      : assert property (@(posedge clk) disable iff (!rst_n) words_allocated <= 9'd256);
+  // Checks are off in scan test and until the reset that follows it, since
+  // test mode opens every clock gate and the functional state is free
+  logic scan_seen;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end else begin
+      scan_seen <= scan_seen | test_mode;
+    end
+  end
+
+  assign checks_off = !rst_n || test_mode || scan_seen;
+
+  write_queue_bounded : assert property (@(posedge clk) disable iff (checks_off) push |-> queue_count < 3'(QUEUE_DEPTH));
+  tag_queue_bounded   : assert property (@(posedge clk) disable iff (checks_off) tags_allocated <= 7'd64);
+  buffer_bounded      : assert property (@(posedge clk) disable iff (checks_off) words_allocated <= 9'd256);
 
 endmodule
