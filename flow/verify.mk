@@ -294,6 +294,60 @@ tile-drain-trace:
 	    done; \
 	done
 
+# Synthesized netlists against a release's. The release's RTL goes through this
+# tree's synthesis script, constraints and tile views, so that only the RTL
+# differs. Equal files mean that the release's layouts, views and figures stand
+# for this RTL.
+.PHONY: netlist-compare netlist-compare-selftest
+NETLIST_COMPARE := $(VERIFY_BUILD)/netlist_compare
+# release 2.2's commit (v2.2), named by its hash since a clone may come without tags
+NETLIST_BASELINE ?= 9cf1fcd
+
+# $(call netlist_compare_run,COMMIT,DIR)
+netlist_compare_run = \
+    git rev-parse -q --verify '$(1)^{commit}' > /dev/null || { echo 'FAIL: no commit $(1) in this repository'; exit 1; }; \
+    rm -rf $(2) && mkdir -p $(2)/logs && git archive $(1) rtl | tar -x -C $(2) || exit 1; \
+    { echo $(2)/rtl/baffin_pkg.sv $(2)/rtl/common/clock_gate.sv; LC_ALL=C ls $(2)/rtl/tile/*.sv; } \
+        | tr ' ' '\n' > $(2)/rot_tile.f; \
+    { echo $(2)/rtl/baffin_pkg.sv; LC_ALL=C ls $(2)/rtl/common/*.sv; LC_ALL=C ls $(2)/rtl/top/*.sv; \
+        echo $(2)/rtl/tile/rot_tile.sv; } | xargs -n 1 realpath > $(2)/baffin_doa.f; \
+    $(SYNTHESIZE) top rot_tile files $(2)/rot_tile.f libs $(TILE_VALUE.SLOW_LIB) \
+        lefs '$(TILE_VALUE.TECH_LEF) $(TILE_VALUE.CELL_LEF)' sdc constraints/rot_tile/func.sdc \
+        dont_use '$(SYNTH_DONT_USE)' out $(2)/rot_tile.v > $(2)/logs/rot_tile.log 2>&1 \
+        || { tail -5 $(2)/logs/rot_tile.log; echo 'FAIL: the tile of $(1) did not synthesize'; exit 1; }; \
+    $(SYNTHESIZE) threads $(TOP_SYNTH_THREADS) top baffin_doa files $(2)/baffin_doa.f \
+        libs "$(strip $(TOP_SLOW_LIBS) $(TOP_TILE_LIB))" lefs "$(TOP_TECH_LEF) $(TOP_CELL_LEF)" \
+        blackboxes rot_tile dont_use "$(TOP_SYNTH_DONT_USE)" sdc $(TOP_SDC) out $(2)/baffin_doa.v \
+        > $(2)/logs/baffin_doa.log 2>&1 \
+        || { tail -5 $(2)/logs/baffin_doa.log; echo 'FAIL: the top of $(1) did not synthesize'; exit 1; }; \
+    differ=0; \
+    for pair in rot_tile:$(VERIFY_TILE_FLOW) baffin_doa:$(VERIFY_TOP_FLOW); do \
+        level=$${pair%%:*}; ours=$$(echo $$pair | cut -d: -f2)/1_synth.v; \
+        printf '%-10s %s  this RTL\n' $$level "$$(md5sum < $$ours | cut -c1-32)"; \
+        printf '%-10s %s  %s\n' $$level "$$(md5sum < $(2)/$$level.v | cut -c1-32)" $(1); \
+        cmp -s $$ours $(2)/$$level.v || { echo "$$level: netlists differ"; differ=1; }; \
+    done
+
+netlist-compare:
+	@$(call verify_require,$(VERIFY_TILE_FLOW)/1_synth.v,rot_tile-synth)
+	@$(call verify_require,$(VERIFY_TOP_FLOW)/1_synth.v,baffin_doa-synth)
+	@test -n '$(TOP_TILE_LIB)' || { echo 'FAIL: no tile view: run make rot_tile-views first'; exit 1; }
+	@echo 'netlists: this RTL against $(NETLIST_BASELINE)'
+	@$(call netlist_compare_run,$(NETLIST_BASELINE),$(NETLIST_COMPARE)/$(NETLIST_BASELINE)); \
+	    if [ $$differ -eq 0 ]; then echo 'PASS: both levels equal $(NETLIST_BASELINE)'"'"'s'; \
+	    else echo 'FAIL: a synthesized netlist differs from $(NETLIST_BASELINE)'"'"'s'; exit 1; fi
+
+# Release 2.1 (1b7d6b3) has no tile clock gates, so its top must differ.
+NETLIST_SELFTEST_BASELINE := 1b7d6b3
+netlist-compare-selftest:
+	@$(call verify_require,$(VERIFY_TILE_FLOW)/1_synth.v,rot_tile-synth)
+	@$(call verify_require,$(VERIFY_TOP_FLOW)/1_synth.v,baffin_doa-synth)
+	@test -n '$(TOP_TILE_LIB)' || { echo 'FAIL: no tile view: run make rot_tile-views first'; exit 1; }
+	@echo 'netlists: self-test against $(NETLIST_SELFTEST_BASELINE)'
+	@$(call netlist_compare_run,$(NETLIST_SELFTEST_BASELINE),$(NETLIST_COMPARE)/$(NETLIST_SELFTEST_BASELINE)); \
+	    if [ $$differ -eq 1 ]; then echo 'PASS: the comparison finds the difference'; \
+	    else echo 'FAIL: the comparison passed against $(NETLIST_SELFTEST_BASELINE)'; exit 1; fi
+
 # Scan test entered with work in flight. The bench of its own runs four-state
 # under the simulator and in its Verilator build, on this RTL and, for the
 # self-test, on release 2.2's, whose functional assertions stay on in scan test
