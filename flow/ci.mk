@@ -1,12 +1,12 @@
 # Checks run on every landing
 
-.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-clocks ci-tile-flow ci-equivalence ci-early ci-early-top ci-top-floorplan ci-antenna \
-    ci-spares
+.PHONY: ci ci-model ci-function-top ci-function-tile ci-tile-clocks ci-scan-entry ci-tile-flow ci-equivalence ci-early ci-early-top \
+    ci-netlists ci-top-floorplan ci-antenna ci-spares
 
 SIGNOFF_OUT := build/signoff
 
-ci: ci-model ci-function-top ci-function-tile ci-tile-clocks ci-tile-flow ci-equivalence ci-early ci-top-floorplan ci-antenna \
-    ci-spares
+ci: ci-model ci-function-top ci-function-tile ci-tile-clocks ci-scan-entry ci-tile-flow ci-equivalence ci-early ci-netlists \
+    ci-top-floorplan ci-antenna ci-spares
 
 # reference model and the generated cases
 ci-model:
@@ -23,6 +23,9 @@ ci-function-tile:
 # fail on a faulty copy
 ci-tile-clocks: tile-clock-compare tile-clock-compare-selftest tile-clock-check tile-clock-check-selftest
 
+# scan test entered with work in flight, and the run failing on release 2.2's RTL
+ci-scan-entry: scan-entry scan-entry-selftest
+
 # the tile through placement: constraints, placement and supplies, floorplan and scan targets
 ci-tile-flow: rot_tile-gate rot_tile-check
 
@@ -35,6 +38,10 @@ ci-early: $(TILE_BUILD)/7_detail_place.def ci-early-top
 # The top's constraints are timed against the tile's views at every corner.
 ci-early-top: rot_tile-views $(TOP_BUILD)/1_synth.v
 	signoff run signoff/baffin_doa.toml --early $(TOP_BUILD)/1_synth.v --out $(SIGNOFF_OUT)/early_baffin_doa
+
+# both levels' synthesized netlists against release 2.2's, and the comparison failing against 2.1's
+ci-netlists: rot_tile-views $(TOP_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory netlist-compare netlist-compare-selftest
 
 # the top's floorplan and scan targets on its placed layout
 ci-top-floorplan: baffin_doa-check

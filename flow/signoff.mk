@@ -10,7 +10,7 @@ SIGNOFF_STEPS := \
     baffin_doa-final baffin_doa-pins baffin_doa-check baffin_doa-signoff \
     rot_tile-equivalence baffin_doa-equivalence four-state clock-gating \
     tile-clock-compare tile-clock-compare-selftest tile-clock-check tile-clock-check-selftest tile-clock-check-faults \
-    tile-clock-check-netlists \
+    tile-clock-check-netlists scan-entry scan-entry-selftest netlist-compare netlist-compare-selftest \
     rot_tile-scan-shift baffin_doa-scan-shift rot_tile-spares baffin_doa-spares spares-selftest \
     flat-timing fill-check rot_tile-density fill-timing power-ratios power-split handoff eco-base-selftest-top
 

@@ -106,3 +106,11 @@ max = 3916.08
 figure = "die_height_um"
 min = 1958.04
 max = 1958.04
+
+# Scan test entered with a snapshot and a readout in flight, then a reset and
+# readouts checked against the model; it fails on an assertion that is not
+# off in scan test
+[[extra_bench]]
+top = "baffin_doa_scan_tb"
+files = ["tb/baffin_doa_scan_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
