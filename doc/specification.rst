@@ -78,9 +78,15 @@ The diagonal of a cell fed a constant full-scale input settles at
 \|x\| / sqrt(1 - (1-2^-k)^2), about 2^((k-1)/2) \|x\|. At k = 10 and \|x\| = 1.41
 (both parts of a channel at full scale) that is 32, and the raw output of the
 second CORDIC unit is 1.647 x 32 = 52.7. The CORDIC word therefore keeps 13
-fraction bits, so that its range of 64 holds the raw value with margin. A
-stored off-diagonal element is never larger than the diagonal of its row by
-much, so its range of 32 holds it at the same input.
+fraction bits, so that its range of 64 holds the raw value with margin.
+
+An off-diagonal element can be far larger than the diagonal of its own row. A
+weak channel 0 correlated with a strong channel 1 gives \|R01\| about 20 times
+R00 (at k = 10, with channel 0 at 0.05 of channel 1's amplitude, R00 settles
+near 1.5 and R01 near 31.6). Its bound comes from the covariance instead.
+R^H R is the covariance C, so \|R_rj\| is at most sqrt(C_jj). That is the
+settled diagonal of a channel fed alone, so it has the diagonal's bound of 32
+at the same input, and the off-diagonal range of 32 holds every element.
 
 All arithmetic below is on two's complement integers of the stated width. A
 result that leaves its width wraps. Inside the operating range (samples
@@ -123,13 +129,14 @@ and gives, in 20 bits,
 
 In vectoring, the direction of stage i is 1 when the b that enters stage i is
 zero or positive, and the stage stores it. In rotation, the stage uses the
-direction that it stored for the same row's boundary operation.
+direction that it stored for the same row's boundary operation. Unit C, idle
+at the boundary, rotates with the directions that unit B stored.
 
 Unit A works on the residual x (real part a, imaginary part b). For the
 boundary operation of a row it first applies the quadrant pre-rotation: when
 the real part is negative, both parts are negated (in 20 bits) and the row's
 pre-rotation bit is set. It then vectors. The internal operations of the row
-are negated when that bit is set, and rotated.
+are first negated (in 20 bits) when that bit is set, then rotated.
 
 Unit B and unit C follow unit A. For the boundary operation, unit B vectors
 (a, b) = (r', \|x\|), with r' the scaled diagonal and \|x\| the compensated
@@ -137,8 +144,8 @@ magnitude from unit A, and unit C is idle. For an internal operation unit B
 rotates (real part of r', real part of unit A's compensated output) and unit C
 rotates (imaginary part of r', imaginary part of unit A's compensated output).
 
-Each unit keeps one set of stored directions for each of the two rows in flight
-in a tile (the A-block row and the B-block row).
+Units A and B keep one set of stored directions for each of the two rows in
+flight in a tile (the A-block row and the B-block row).
 
 Gain compensation
 -----------------
