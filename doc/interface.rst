@@ -71,7 +71,7 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable
+     - 0 in functional use; 1 in scan shift
    * - ``scan_in``
      - in
      - 20
@@ -407,12 +407,21 @@ Rate
 
 The block issues at most one update or readout every 10 cycles. An update of a
 cell issues at least G slots (G = 6 at 14 to 16 micro-rotations) after that cell's
-previous update or readout, so with G or more cells interleaved the port takes
-one snapshot every 10 cycles. A readout issues at most once every 5 slots and
-only into a free packet slot. While the host holds ``result_ready`` low, the
-packet slots fill, readouts wait at the head of the queue, and the queue
-backs up to the snapshot port: nothing is dropped. The input queue holds up to
-64 packets and 256 words.
+previous update or readout, so while no two snapshots of one cell are fewer
+than G packets apart, the port takes one snapshot every 10 cycles. A readout
+issues at most once every 5 slots and only into a free packet slot.
+
+In an otherwise idle block at 14 micro-rotations, the header of a readout's
+result packet comes 338 to 347 cycles after the request's beat is taken, and
+397 to 406 cycles after it when the request follows an update of the same
+cell. Back-to-back readouts, with the host taking every beat, give one result
+packet every 50 cycles.
+
+While the host holds ``result_ready`` low, the packet slots fill, readouts
+wait at the head of the queue, and the queue backs up to the snapshot port.
+Nothing is dropped. ``snapshot_ready`` falls once 62 packets wait in the input
+queue (a snapshot counts from its last beat), and up to two more beats are
+taken, so the queue holds 62 packets, or 64 one-beat packets.
 
 Reset
 -----
@@ -426,8 +435,9 @@ never seen: every cell reads as holding no factor.
 
 While ``rst_n`` is low, and until the synchronized reset is released,
 ``snapshot_ready`` and ``result_valid`` are low. A result packet cut by reset
-ends without ``result_last``: the host must discard a packet that is followed
-by a new header before its last beat. After release the block drops beats on
+ends without ``result_last``. A packet is the 21 beats up to one with
+``result_last``, so the host discards any beats before those since the
+previous ``result_last``. After release the block drops beats on
 the snapshot port until a beat with ``snapshot_first`` high, so a packet cut by
 the reset is never taken as a new one, and a packet that starts in the first
 cycle with ``snapshot_ready`` high is accepted.
