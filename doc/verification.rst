@@ -103,7 +103,24 @@ The RTL carries its own assertions: each factor word reaches the engine
 within four edges of its read, every row tag arrives at its frame phase,
 reads and writes never collide, a readout never writes, the feed's tag and
 samples keep their cycles, the spacing rule holds at issue, and no memory is
-selected while ``test_mode`` is 1.
+selected while ``test_mode`` is 1. The functional ones are off while
+``test_mode`` is 1 and until the next reset after it, since test mode opens
+every clock gate and the interface leaves the functional state free there.
+Each module keeps a flag for it that ``test_mode`` sets and the reset clears.
+Only assertions read the flag, so synthesis removes it.
+
+A bench of its own, ``tb/baffin_doa_scan_tb.sv``, enters scan test with work
+in flight. Each of its 24 rounds sends a configuration, a snapshot of cell 5
+and its readout, and enters scan test after a wait (16 bands of 15 to 353
+cycles, four short waits and four with the packet complete). It shifts with
+random ``scan_in`` on the 40 ns clock, leaves scan test, idles up to 48
+cycles and resets. It then reads cell 5 empty, updates it twice and reads it
+again. Every result beat is compared with the model's
+(``model/generate_scan_cases.py`` writes ``tests/scan_cases/``). Beats of a
+packet cut by scan test are checked up to the scan entry, and nothing is
+judged from there to the reset. The sign-off command runs it as an extra
+bench of the top, and ``make scan-entry`` runs it four-state and in the
+Verilator build.
 
 Coverage and mutants
 --------------------
@@ -132,13 +149,25 @@ within the interface shows it:
    * - Survivor
      - Proof
      - Limit
-   * - Tile 6, 11, 16, 21, 23: no reset on ``u_unit_c.valid_stage``,
-       ``u_prerotation.valid_q``, ``op_first_q``, ``op_source_q``,
-       ``u_write_back.pending_q``
-     - undecided within 8 frames (11, 16, 21); a difference from a start
-       with reset free (6 at frame 27, 23 at frame 49)
-     - the clock gates open during reset, so four clocked reset cycles load
-       each register from reset ones in front of it
+   * - Tile 11, 21, 23: no reset on ``u_prerotation.valid_q``,
+       ``op_source_q``, ``u_write_back.pending_q``
+     - undecided within 8 frames (11, 21); a difference from a start with
+       reset free (23 at frame 49)
+     - each loads at every edge from registers that are reset, and the unit
+       gates open during reset, so the first clocked edge of a reset clears it
+   * - Tile 16: no reset on ``op_first_q``
+     - undecided within 8 frames
+     - a reset leaves it as it was, since it holds its value until an
+       operation starts, but every operation loads it from the row's tag in
+       its first cycle, and only operations read it
+   * - Tile 6: no reset on ``u_unit_c.valid_stage``
+     - a difference from a start with reset free, at frame 27
+     - a shift register of 14 stages that takes one value an edge, and a
+       4-cycle ``rst_n`` gives the tiles at most about 6 edges with the
+       synchronized reset low, so stages 7 to 14 keep their values. Unit C's
+       valid bits only open its own stage gates and feed an assertion, and
+       its data leaves through the compensation that unit B's valid loads,
+       so no output changes
    * - Tile 8: no reset on ``west_data_valid_q``
      - a difference at frame 1, with ``westward_in_data_valid`` high while
        ``rst_n`` is low
@@ -149,9 +178,10 @@ within the interface shows it:
      - differences at frames 27 and 4
      - 109 changes a value only in cycles the interface leaves free; 98
        changes the gate's timing and no checked output in any run
-   * - Top 17, 18: lost resets of pipeline valids in tiles 1 and 3
+   * - Top 17, 18: no reset on ``u_tile1.u_operand.unpacked_valid_q`` and
+       ``u_tile3.u_prerotation.valid_q``
      - no answer within the time limit
-     - as tile 6
+     - as tile 11
    * - Top 10: a clock gate's test enable inverted
      - a difference (combinational check)
      - in functional mode the gate then stays open: power only
@@ -238,6 +268,17 @@ Own checks
        failing with tile 0's enable held high, and ``make
        tile-clock-check-faults`` runs it on 15 faulty copies of the gates'
        logic, each of which it must catch
+   * - ``make scan-entry``
+     - The scan bench with four seeds, four-state and in the Verilator build:
+       every run ends with ``BENCH PASS`` and no error line. ``make
+       scan-entry-selftest`` runs it on release 2.2's RTL (commit 9cf1fcd),
+       whose assertions stay on in scan test, and every run must stop on one
+   * - ``make netlist-compare``
+     - Release 2.2's RTL (commit 9cf1fcd) synthesized with this tree's script,
+       constraints and tile views: both levels' netlists equal this RTL's
+       byte for byte, so the released layouts stand. ``make
+       netlist-compare-selftest`` compares with release 2.1 (commit 1b7d6b3),
+       whose top must differ
    * - ``make tile-drain-trace``
      - Release 2.1's RTL at 14, 16 and 18 micro-rotations with every tile
        signal traced, and the last edge at which one changes after a wave's
