@@ -411,11 +411,11 @@ previous update or readout, so while no two snapshots of one cell are fewer
 than G packets apart, the port takes one snapshot every 10 cycles. A readout
 issues at most once every 5 slots and only into a free packet slot.
 
-In an otherwise idle block at 14 micro-rotations, the header of a readout's
-result packet comes 338 to 347 cycles after the request's beat is taken, and
-397 to 406 cycles after it when the request follows an update of the same
-cell. Back-to-back readouts, with the host taking every beat, give one result
-packet every 50 cycles.
+In an otherwise idle block at 14 micro-rotations, ``result_valid`` rises with
+the header of a readout's packet 338 to 347 cycles after the edge that takes
+the request's beat, and 397 to 406 cycles after it when the request follows
+an update of the same cell. Back-to-back readouts, with the host taking every
+beat, give one result packet every 50 cycles.
 
 While the host holds ``result_ready`` low, the packet slots fill, readouts
 wait at the head of the queue, and the queue backs up to the snapshot port.

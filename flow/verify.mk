@@ -406,3 +406,21 @@ scan-entry-selftest:
 	@$(call scan_entry_runs,$(SCAN_ENTRY)/before,assertion); \
 	    if [ $$failed -eq 0 ]; then echo 'PASS: every run stops on an assertion of the RTL'; \
 	    else echo "FAIL: $$failed runs did not stop on an assertion"; exit 1; fi
+
+# Readout latency and rate at the ports, as the interface's Rate section gives
+# them. Run once after a change of the scheduler or the collector, not part of
+# make signoff.
+.PHONY: readout-latency
+READOUT_LATENCY := $(VERIFY_BUILD)/latency
+
+readout-latency:
+	@mkdir -p $(READOUT_LATENCY) && rm -rf $(READOUT_LATENCY)/obj
+	@$(PYTHON) verify/latency/beats.py $(READOUT_LATENCY)/beats.hex
+	@{ echo +define+FUNCTIONAL && echo rtl/baffin_pkg.sv && ls rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv \
+	    && printf '%s\n' $(TILE_CLOCKS_MODELS) verify/latency/readout_latency_tb.sv; } > $(READOUT_LATENCY)/files.f
+	@$(call bench_verilate_top,readout_latency_tb,$(READOUT_LATENCY)/files.f,$(READOUT_LATENCY)/obj,$(READOUT_LATENCY)/build.log) \
+	    || { tail -20 $(READOUT_LATENCY)/build.log; exit 1; }
+	@$(READOUT_LATENCY)/obj/readout_latency_tb +beats=$(READOUT_LATENCY)/beats.hex > $(READOUT_LATENCY)/run.log 2>&1 \
+	    || { tail -20 $(READOUT_LATENCY)/run.log; exit 1; }
+	@grep '^FIGURE' $(READOUT_LATENCY)/run.log | tee $(READOUT_LATENCY)/figures.txt
+	@test $$(wc -l < $(READOUT_LATENCY)/figures.txt) -eq 6 || { echo 'FAIL: the run did not give every figure'; exit 1; }
