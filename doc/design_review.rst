@@ -533,7 +533,7 @@ Release 2.2: the tiles' clocks stopped in idle
 
 Release 2.2 is release 2.1 with a clock gate in front of each tile's ``clk``
 pin, so that the tiles' clocks stop while no work is in flight. Rows 50 to 54
-are the plan's five findings on the gates, and rows 55 to 58 come from our
+are the plan's five findings on the gates, and rows 55 to 57 come from our
 own reading of the gates' RTL, layout and checks.
 
 .. list-table::
@@ -645,3 +645,33 @@ own reading of the gates' RTL, layout and checks.
        routed, not at the clock stage.
      - Run 051 (layouts A to C), run 052's clock report, and the clock
        transition check at sign-off.
+
+Release 2.3: the design's checks in scan test
+---------------------------------------------
+
+Release 2.3 is release 2.2 with the RTL's functional assertions off in scan
+test. Synthesis removes what changed, so its netlists and layouts are 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 58
+     - Scan test entered with a snapshot and a readout in flight stops a
+       simulation of the RTL on the design's own assertions, such as
+       ``tile_sequencer``'s "write-back during a readout", within 4 to 45
+       edges. Test mode opens every clock gate, so registers load at every
+       edge, and only the reset guarded the assertions.
+     - low
+     - Every functional assertion of both levels is off while ``test_mode``
+       is 1 and until the next reset, by a flag that ``test_mode`` sets and
+       the reset clears. Only the assertions read it, so synthesis removes
+       it. The memories' test-mode check stays on.
+     - ``make scan-entry`` and its self-test on release 2.2's RTL, the scan
+       bench as the top's extra bench at sign-off, and ``make
+       netlist-compare`` (run 055).
