@@ -580,3 +580,13 @@ the adjusted capacity. Area is standard-cell area.
      - 0
      -
      - decks on 2.2
+   * - 055
+     - both
+     - release 2.3
+     - +0.787 / +0.217
+     - 0 / 0
+     - +0.029 / +0.075
+     -
+     - 0 / 0, density passes
+     - 443,984 / 465,363
+     - release 2.3, 2.2's layouts
