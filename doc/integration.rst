@@ -602,6 +602,22 @@ other level's from its own release run, into ``build/eco/NAME/flat``. None
 of these targets starts the layout flow: a missing input stops them with the
 name of the target that makes it.
 
+Release 2.3: the design's checks in scan test
+---------------------------------------------
+
+Release 2.3 is release 2.2 with the RTL's functional assertions off while
+``test_mode`` is 1 and until the next reset, so that a chip-level
+simulation of the RTL can enter scan test with work in flight and then
+reset the block, as the interface requires. Synthesis removes the change,
+so the netlists, layouts, views, pins and figures are release 2.2's, digest
+for digest (run 055): top DEF 227e9037c17eb6d0fc1576d93fdd88dc and GDS
+01e4a05659c9574fdaf42f01a71c3407. An integrator who holds release 2.2's
+views keeps them, and only the RTL for simulation is new.
+
+The interface now also states what a host can count on at the snapshot
+port's queue, the readout latency and rate, and how to find a result packet
+cut by reset (Rate and Reset sections).
+
 Release 2.2: the tiles' clocks stopped in idle
 ----------------------------------------------
 
