@@ -82,8 +82,9 @@ fraction bits, so that its range of 64 holds the raw value with margin.
 
 An off-diagonal element can be far larger than the diagonal of its own row. A
 weak channel 0 correlated with a strong channel 1 gives \|R01\| about 20 times
-R00 (at k = 10, with channel 0 at 0.05 of channel 1's amplitude, R00 settles
-near 1.5 and R01 near 31.6). Its bound comes from the covariance instead.
+R00. At k = 10, with channel 1 at full scale in both parts and channel 0 in
+phase at 0.05 of its amplitude, R00 settles near 1.6 and \|R01\| near 31.8
+in the reference model. The bound comes from the covariance instead.
 R^H R is the covariance C, so \|R_rj\| is at most sqrt(C_jj). That is the
 settled diagonal of a channel fed alone, so it has the diagonal's bound of 32
 at the same input, and the off-diagonal range of 32 holds every element.

@@ -180,6 +180,11 @@ the edge that takes a readout in an idle block (20 slot offsets), 397 to 406
 right behind an update of the same cell, and back-to-back readouts give a
 packet every 50 cycles.
 
+The specification's example of an off-diagonal element larger than its
+row's diagonal was computed with the reference model: 5,000 snapshots of
+cell 5 at k = 10, channel 1 at (32767, 32767) and channel 0 at (1638, 1638),
+settled at R00 = 1.608 and \|R01\| = 31.755.
+
 Not run or not checked
 ----------------------
 
