@@ -180,6 +180,12 @@ the edge that takes a readout in an idle block (20 slot offsets), 397 to 406
 right behind an update of the same cell, and back-to-back readouts give a
 packet every 50 cycles.
 
+The interface's depth of the input queue was checked with a scratch bench
+on this RTL, which is not kept: with ``result_ready`` low, 12 readouts in
+the packet slots and a 13th waiting at the head, the port took 307 snapshot
+beats (61 snapshots and two beats of the next) or 63 one-beat writes before
+``snapshot_ready`` stayed low for 3,000 cycles.
+
 The specification's example of an off-diagonal element larger than its
 row's diagonal was computed with the reference model: 5,000 snapshots of
 cell 5 at k = 10, channel 1 at (32767, 32767) and channel 0 at (1638, 1638),
