@@ -131,7 +131,9 @@ testbench catches 25 of 30 at the top and 24 of 30 at the tile, against 26
 needed; in control logic it catches 20 and 18 of 20. The tile level draws its
 own mutants in the tile's RTL and runs them through the same testbench, and
 through the tile's own bench (``tb/rot_tile_tb.sv``, an extra bench, which a
-``--release`` run does not count; it caught none of the survivors).
+``--release`` run does not count; it caught none of the survivors). The
+scan bench is the top's extra bench in the same way, and caught none of the
+top's survivors either (run 055).
 
 Three attempts at better tests caught no more (run 017): the bench of the
 tile alone at its own ports, every top output checked in every cycle where
@@ -139,7 +141,7 @@ the interface fixes its value with noise on the idle snapshot port, and
 twenty minimum-length resets in each reset run, one at each phase of the
 10-cycle slot, from random start states. Each new check was seen to fail on
 a broken copy of the design. What the command's proof gave for each of the
-eleven survivors (``mutants/proofs`` of the sign-off run), and why no input
+thirteen survivors (``mutants/proofs`` of the sign-off run), and why no input
 within the interface shows it:
 
 .. list-table::
