@@ -3,8 +3,8 @@ Baffin-DOA integration notes
 
 Baffin-DOA is delivered as one hard block, ``baffin_doa``, with the four
 rotation tiles and six SRAMs inside it. It comes in two speed grades with the
-same outline and pins: release 2.0 runs at 125 MHz (8.0 ns), and releases 1.2
-and 1.3 at 117.6 MHz (8.5 ns). This page is for the team that places it in the
+same outline and pins: releases 2.0 to 2.3 run at 125 MHz (8.0 ns), and
+releases 1.2 and 1.3 at 117.6 MHz (8.5 ns). This page is for the team that places it in the
 radar SoC. Port behaviour is in the Baffin-DOA interface, and the design itself
 in the Baffin-DOA specification. Figures name the run that gave them. Run 036
 is the release run of release 1.2 (``make signoff`` and ``make handoff`` from a
