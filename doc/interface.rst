@@ -405,17 +405,19 @@ anything.
 Rate
 ----
 
-The block issues at most one update or readout every 10 cycles. An update of a
-cell issues at least G slots (G = 6 at 14 to 16 micro-rotations) after that cell's
-previous update or readout, so while no two snapshots of one cell are fewer
-than G packets apart, the port takes one snapshot every 10 cycles. A readout
-issues at most once every 5 slots and only into a free packet slot.
+The block issues at most one update or readout in each slot of 10 cycles. An
+update or readout of a cell issues at least G slots (G = 6 at 14 to 16
+micro-rotations) after that cell's previous update or readout, so while no two
+snapshots of one cell are fewer than G packets apart, the port takes one
+snapshot every 10 cycles. A readout also issues at least 5 slots after the
+previous readout, and only into a free packet slot.
 
 In an otherwise idle block at 14 micro-rotations, ``result_valid`` rises with
 the header of a readout's packet 338 to 347 cycles after the edge that takes
 the request's beat, and 397 to 406 cycles after it when the request follows
-an update of the same cell. Back-to-back readouts, with the host taking every
-beat, give one result packet every 50 cycles.
+an update of the same cell. Back-to-back readouts of different cells, with the
+host taking every beat, give one result packet every 50 cycles (5 slots), and
+back-to-back readouts of one cell one packet every G slots (60 cycles).
 
 While the host holds ``result_ready`` low, the packet slots fill, readouts
 wait at the head of the queue, and the queue backs up to the snapshot port.

@@ -283,9 +283,10 @@ Own checks
        whose top must differ
    * - ``make readout-latency``
      - A readout in an idle block at 20 slot offsets, the same right behind an
-       update of its cell, and 24 back-to-back readouts: the figures of the
-       interface's Rate section (``verify/latency/``). Run once (run 055),
-       not part of ``make signoff``
+       update of its cell, and 24 back-to-back readouts of cells 0 to 23: the
+       interface's latencies and its rate for readouts of different cells
+       (Rate section, ``verify/latency/``). Run once (run 055), not part of
+       ``make signoff``
    * - ``make tile-drain-trace``
      - Release 2.1's RTL at 14, 16 and 18 micro-rotations with every tile
        signal traced, and the last edge at which one changes after a wave's

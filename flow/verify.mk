@@ -407,9 +407,9 @@ scan-entry-selftest:
 	    if [ $$failed -eq 0 ]; then echo 'PASS: every run stops on an assertion of the RTL'; \
 	    else echo "FAIL: $$failed runs did not stop on an assertion"; exit 1; fi
 
-# Readout latency and rate at the ports, as the interface's Rate section gives
-# them. Run once after a change of the scheduler or the collector, not part of
-# make signoff.
+# Readout latency, and the rate of readouts of different cells, at the ports,
+# as the interface's Rate section gives them. Run once after a change of the
+# scheduler or the collector, not part of make signoff.
 .PHONY: readout-latency
 READOUT_LATENCY := $(VERIFY_BUILD)/latency
 

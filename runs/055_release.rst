@@ -177,8 +177,8 @@ Readout latency
 ``make readout-latency`` (commit 171dd41) measured the interface's figures
 on this RTL: ``result_valid`` rises with the header 338 to 347 cycles after
 the edge that takes a readout in an idle block (20 slot offsets), 397 to 406
-right behind an update of the same cell, and back-to-back readouts give a
-packet every 50 cycles.
+right behind an update of the same cell, and back-to-back readouts of cells
+0 to 23 give a packet every 50 cycles.
 
 The interface's depth of the input queue was checked with a scratch bench
 on this RTL, which is not kept: with ``result_ready`` low, 12 readouts in
