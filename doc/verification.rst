@@ -232,6 +232,16 @@ Own checks
        only the unused spare cells' outputs, which drive nothing, may lack
        them, and only the unused spare flops may have no clock (both are
        counted in the figures)
+   * - ``make slew-check``
+     - Transition limits at each level, in both modes (``func``, ``shift``)
+       and at all three corners, on the final netlist and the parasitics of
+       the level's sign-off run: no pin over the cells' limits or the SDC's,
+       1.0 ns on every net and 0.2 ns on clock paths. Each run prints one line,
+       ``LEVEL:electrical:slew/MODE/CORNER``, with the pins over and how many
+       of them are on clock paths, or the least slack. An unreadable line of
+       the timer's report fails the run. ``make slew-check-selftest`` shows it
+       failing on the tile's clock pins with the clock-path limit at 0.1 ns
+       in a copy of the functional SDC (``verify/slew/slew_check.tcl``)
    * - ``make flat-timing-cold``
      - Flat timing at the fast corner once more with every standard cell's
        early delay a further 3% faster, for the 15 C between the cells' and

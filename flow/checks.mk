@@ -207,3 +207,62 @@ flat-timing-cold: checks-force
 	    worst = min(rows, key=lambda row: float(row['hold_ns'])); \
 	    print(f\"cold cells: hold into {len(rows)} memory inputs, worst {float(worst['hold_ns']):.3f} ns\", \
 	    {key: value for key, value in worst.items() if key != 'hold_ns'})" $(FLAT_COLD_BUILD)/memory_feeds.tsv
+
+# Transition limits at each level, in each mode and at each corner, on the final netlists and the parasitics of the
+# levels' sign-off runs, the SDC's limit on clock paths among them. Any pin over a limit fails. The self-test gives
+# the tile a copy of its functional SDC with the clock-path limit at 0.1 ns, on which the check must fail on clock
+# pins.
+.PHONY: slew-check slew-check-selftest
+SLEW_BUILD := $(CHECKS_BUILD)/slew
+SLEW_MODES := func shift
+SLEW_CORNERS := slow typical fast
+SLEW_TILE_VIEWS ?= $(TILE_BUILD)/views
+slew_libs.rot_tile = $(call checks_libs,$(1))
+slew_libs.baffin_doa = $(call checks_libs,$(1)) $(SLEW_TILE_VIEWS)/rot_tile_$(1).lib
+slew_netlist.rot_tile := $(CHECKS_TILE_NETLIST)
+slew_netlist.baffin_doa := $(CHECKS_TOP_NETLIST)
+slew_spef.rot_tile = $(call checks_tile_spef,$(1))
+slew_spef.baffin_doa = $(call checks_top_spef,$(1))
+
+# $(call slew_rule,LEVEL,MODE,CORNER)
+define slew_rule
+$(SLEW_BUILD)/$(1)_$(2)_$(3).txt: checks-force
+	@$$(call checks_require,$(slew_netlist.$(1)) constraints/$(1)/$(2).sdc $(call slew_libs.$(1),$(3)) \
+	    $(call slew_spef.$(1),$(3)))
+	@mkdir -p $(SLEW_BUILD)
+	@rm -f $$@
+	@env SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(word 3,$(CHECKS_CORNER.$(3))) \
+	    SLEW_LIBS="$(call slew_libs.$(1),$(3))" SLEW_NETLISTS="$(slew_netlist.$(1))" \
+	    SLEW_SDC=constraints/$(1)/$(2).sdc SLEW_SPEF=$(call slew_spef.$(1),$(3)) SLEW_OUT=$$@ \
+	    $$(call checks_session,verify/slew/slew_check.tcl,$(SLEW_BUILD)/$(1)_$(2)_$(3).log) \
+	    || { tail -20 $(SLEW_BUILD)/$(1)_$(2)_$(3).log; exit 1; }
+	@test -s $$@ || { tail -20 $(SLEW_BUILD)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+$(foreach level,rot_tile baffin_doa,$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
+    $(eval $(call slew_rule,$(level),$(mode),$(corner))))))
+
+SLEW_RESULTS := $(foreach level,rot_tile baffin_doa,$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
+    $(SLEW_BUILD)/$(level)_$(mode)_$(corner).txt)))
+
+slew-check: $(SLEW_RESULTS)
+	@cat $^ | tee $(SLEW_BUILD)/summary.txt
+	@test $$(grep -c ': 0 pins over; least slack ' $(SLEW_BUILD)/summary.txt) -eq $(words $^) \
+	    || { echo 'slew-check: FAIL, pins over a transition limit'; exit 1; }
+	@echo 'slew-check: PASS, no pin over a transition limit in $(words $^) runs'
+
+slew-check-selftest: checks-force
+	@$(call checks_require,$(CHECKS_TILE_NETLIST) $(call checks_libs,slow) $(call checks_tile_spef,slow))
+	@mkdir -p $(SLEW_BUILD)/selftest
+	@sed 's/^set_max_transition 0\.2 -clock_path /set_max_transition 0.1 -clock_path /' constraints/rot_tile/func.sdc \
+	    > $(SLEW_BUILD)/selftest/func.sdc
+	@grep -q '^set_max_transition 0.1 -clock_path ' $(SLEW_BUILD)/selftest/func.sdc
+	@rm -f $(SLEW_BUILD)/selftest/result.txt
+	@env SLEW_LEVEL=rot_tile SLEW_MODE=func SLEW_CORNER=slow_1p08V_125C SLEW_LIBS="$(call checks_libs,slow)" \
+	    SLEW_NETLISTS="$(CHECKS_TILE_NETLIST)" SLEW_SDC=$(SLEW_BUILD)/selftest/func.sdc \
+	    SLEW_SPEF=$(call checks_tile_spef,slow) SLEW_OUT=$(SLEW_BUILD)/selftest/result.txt \
+	    $(call checks_session,verify/slew/slew_check.tcl,$(SLEW_BUILD)/selftest/run.log) \
+	    || { tail -20 $(SLEW_BUILD)/selftest/run.log; exit 1; }
+	@cat $(SLEW_BUILD)/selftest/result.txt
+	@! grep -q ': 0 pins over' $(SLEW_BUILD)/selftest/result.txt
+	@grep -Eq '; [1-9][0-9]* are over the SDC.s limit on clock paths$$' $(SLEW_BUILD)/selftest/result.txt
+	@echo 'slew-check-selftest: the check fails on clock pins at a clock-path limit of 0.1 ns, as it must'
