@@ -41,7 +41,7 @@ rot_tile-place: $(TILE_BUILD)/7_detail_place.odb $(TILE_BUILD)/reports/7_detail_
 rot_tile-report: $(TILE_BUILD)/reports/7_detail_place.summary.txt
 rot_tile-cts: $(TILE_BUILD)/8_cts.odb $(TILE_BUILD)/reports/8_cts.summary.txt
 rot_tile-global-route: $(TILE_BUILD)/9_global_route.odb $(TILE_BUILD)/reports/9_global_route.summary.txt
-rot_tile-route: $(TILE_BUILD)/11_antenna.odb $(TILE_BUILD)/reports/11_antenna.summary.txt
+rot_tile-route: $(TILE_BUILD)/11_clock_slew.odb $(TILE_BUILD)/reports/11_clock_slew.summary.txt
 rot_tile-final: $(TILE_BUILD)/12_final.odb $(TILE_BUILD)/6_final.gds
 rot_tile-abstract: rot_tile-views
 
@@ -111,7 +111,10 @@ $(eval $(call layout_stage,10_detail_route,9_global_route,flow/rot_tile/routing_
     MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS))
 $(eval $(call layout_stage,11_antenna,10_detail_route,flow/rot_tile/routing_layers.tcl,MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN))
-$(eval $(call layout_stage,12_final,11_antenna,,FILL_CELLS))
+$(eval $(call layout_stage,11_clock_slew,11_antenna,flow/rot_tile/routing_layers.tcl flow/common/clock_slew.tcl \
+    flow/common/parasitics.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER LAYER_ADJUSTMENTS DIODE_CELL \
+    ANTENNA_MARGIN CLOCK_SLEW_TARGET RCX_RULES))
+$(eval $(call layout_stage,12_final,11_clock_slew,,FILL_CELLS))
 
 # The GDS takes the cells' own layouts in place of their LEF views.
 $(TILE_BUILD)/6_unfilled.gds: $(TILE_BUILD)/12_final.odb flow/common/def2gds.py

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_stage 5_route "" 1
+load_stage 5_clock_slew "" 1
 
 # Plain fillers only, because the decap cells break Metal1 spacing (M1.b).
 filler_placement $fill_cells

@@ -66,7 +66,7 @@ baffin_doa-floorplan: $(TOP_BUILD)/2_floorplan.odb
 baffin_doa-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/3_place_timing.txt
 baffin_doa-cts: $(TOP_BUILD)/4_cts.odb
 baffin_doa-global-route: $(TOP_BUILD)/5_global_route.odb
-baffin_doa-route: $(TOP_BUILD)/5_route.odb
+baffin_doa-route: $(TOP_BUILD)/5_clock_slew.odb
 baffin_doa-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final_timing.txt $(TOP_BUILD)/reports/layout.png
 baffin_doa-check: $(TOP_BUILD)/3_place.def $(TOP_BUILD)/1_synth.v
 	python3 $(TOP_FLOW)/check_floorplan.py --settings $(TOP_FLOW)/settings.tcl --netlist $(TOP_BUILD)/1_synth.v \
@@ -139,7 +139,11 @@ TOP_CELL_GDS := $(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 TOP_MEMORY_GDS := $(foreach memory,$(TOP_MEMORIES),$(TOP_KIT)/sg13g2_sram/gds/$(memory).gds)
 TOP_TILE_GDS ?= build/rot_tile/6_final.gds
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_COMMON)
+$(TOP_BUILD)/5_clock_slew.odb: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/clock_slew.tcl $(TOP_FLOW)/route.tcl \
+        flow/common/clock_slew.tcl flow/common/parasitics.tcl $(TOP_COMMON)
+	$(call top_stage,5_clock_slew,clock_slew.tcl)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/5_clock_slew.odb $(TOP_FLOW)/final.tcl $(TOP_COMMON)
 	$(call top_stage,6_final,final.tcl)
 
 $(TOP_BUILD)/reports/6_final_timing.txt: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/final_report.tcl flow/common/parasitics.tcl $(TOP_FLOW)/clock.tcl \

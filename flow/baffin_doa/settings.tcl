@@ -75,6 +75,9 @@ set group_share 0.97
 # Buffers ahead of the gates are made smaller after the tree, as in the tile
 set clock_slew_aim 0.2
 set clock_ahead_spread 0.1
+# Clock slew repair on the routed top: every clock net ends below this at the slow corner on extracted wires with
+# sign-off's capacitance scale, 0.01 ns under the SDC's 0.2 ns on clock paths
+set clock_slew_target 0.19
 set reset_port rst_n
 set reset_delay_cell sg13g2_dlygate4sd1_1
 # At 0.42 ns the synchronizer was the earliest of all flops and memories, 0.741 ns before the latest in flat timing

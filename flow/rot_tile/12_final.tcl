@@ -3,7 +3,7 @@
 source flow/common/stage.tcl
 
 set ::clock_tree_built 1
-load_stage 11_antenna
+load_stage 11_clock_slew
 
 # plain fillers only, because the decap cells break Metal1 spacing (M1.b)
 filler_placement $::env(FILL_CELLS)
