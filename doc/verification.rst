@@ -241,7 +241,10 @@ Own checks
        of them are on clock paths, or the least slack. An unreadable line of
        the timer's report fails the run. ``make slew-check-selftest`` shows it
        failing on the tile's clock pins with the clock-path limit at 0.1 ns
-       in a copy of the functional SDC (``verify/slew/slew_check.tcl``)
+       in a copy of the functional SDC (``verify/slew/slew_check.tcl``).
+       ``make fill-slew-check`` runs the same check at the slow corner in
+       both modes on the parasitics of ``make fill-timing``, with the fill
+       extracted as grounded metal
    * - ``make flat-timing-cold``
      - Flat timing at the fast corner once more with every standard cell's
        early delay a further 3% faster, for the 15 C between the cells' and

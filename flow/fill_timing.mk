@@ -107,3 +107,30 @@ fill-timing: $(foreach load,$(FILL_LOADS),$(foreach level,rot_tile flat,$(foreac
 	@$(PYTHON) verify/fill/fill_check.py --build $(FILL_BUILD) --loads $(FILL_LOADS) --modes $(FILL_MODES) \
 	    --corners $(FILL_CORNERS) --insertion-limit $(FLAT_INSERTION_LIMIT) --skew-limit $(FLAT_SKEW_LIMIT) \
 	    --tile-skew-limit $(FLAT_TILE_SKEW_LIMIT) | tee $(FILL_BUILD)/verdict.txt; exit $${PIPESTATUS[0]}
+
+# Transition limits with fill: the slew check of each level at the slow corner, in both modes, on the parasitics
+# with the fill extracted as grounded metal (an upper estimate, as above)
+.PHONY: fill-slew-check
+FILL_SLEW_BUILD := $(FILL_BUILD)/slew
+
+# $(call fill_slew_rule,LEVEL,MODE)
+define fill_slew_rule
+$(FILL_SLEW_BUILD)/$(1)_$(2).txt: $(FILL_BUILD)/spef/$(1).txt checks-force
+	@$$(call checks_require,$(slew_netlist.$(1)) constraints/$(1)/$(2).sdc $(call slew_libs.$(1),slow) \
+	    $(FILL_BUILD)/spef/$(1)_slow.spef)
+	@mkdir -p $(FILL_SLEW_BUILD)
+	@rm -f $$@
+	@env SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=slow_1p08V_125C_fill \
+	    SLEW_LIBS="$(call slew_libs.$(1),slow)" SLEW_NETLISTS="$(slew_netlist.$(1))" \
+	    SLEW_SDC=constraints/$(1)/$(2).sdc SLEW_SPEF=$(FILL_BUILD)/spef/$(1)_slow.spef SLEW_OUT=$$@ \
+	    $$(call checks_session,verify/slew/slew_check.tcl,$(FILL_SLEW_BUILD)/$(1)_$(2).log) \
+	    || { tail -20 $(FILL_SLEW_BUILD)/$(1)_$(2).log; exit 1; }
+	@test -s $$@ || { tail -20 $(FILL_SLEW_BUILD)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach level,rot_tile baffin_doa,$(foreach mode,$(FILL_MODES),$(eval $(call fill_slew_rule,$(level),$(mode)))))
+
+fill-slew-check: $(foreach level,rot_tile baffin_doa,$(foreach mode,$(FILL_MODES),$(FILL_SLEW_BUILD)/$(level)_$(mode).txt))
+	@cat $^ | tee $(FILL_SLEW_BUILD)/summary.txt
+	@test $$(grep -c ': 0 pins over; least slack ' $(FILL_SLEW_BUILD)/summary.txt) -eq $(words $^) \
+	    || { echo 'fill-slew-check: FAIL, pins over a transition limit with fill'; exit 1; }
+	@echo 'fill-slew-check: PASS, no pin over a transition limit with fill in $(words $^) runs'

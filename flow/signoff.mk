@@ -12,7 +12,8 @@ SIGNOFF_STEPS := \
     tile-clock-compare tile-clock-compare-selftest tile-clock-check tile-clock-check-selftest tile-clock-check-faults \
     tile-clock-check-netlists scan-entry scan-entry-selftest netlist-compare netlist-compare-selftest \
     rot_tile-scan-shift baffin_doa-scan-shift rot_tile-spares baffin_doa-spares spares-selftest \
-    flat-timing slew-check slew-check-selftest fill-check rot_tile-density fill-timing power-ratios power-split handoff \
+    flat-timing slew-check slew-check-selftest fill-check rot_tile-density fill-timing fill-slew-check power-ratios \
+    power-split handoff \
     eco-base-selftest-top
 
 signoff:
