@@ -3,7 +3,7 @@ Baffin-DOA integration notes
 
 Baffin-DOA is delivered as one hard block, ``baffin_doa``, with the four
 rotation tiles and six SRAMs inside it. It comes in two speed grades with the
-same outline and pins: releases 2.0 to 2.3 run at 125 MHz (8.0 ns), and
+same outline and pins: releases 2.0 to 2.4 run at 125 MHz (8.0 ns), and
 releases 1.2 and 1.3 at 117.6 MHz (8.5 ns). This page is for the team that places it in the
 radar SoC. Port behaviour is in the Baffin-DOA interface, and the design itself
 in the Baffin-DOA specification. Figures name the run that gave them. Run 036
@@ -601,6 +601,81 @@ timing on the netlist and parasitics of the change's sign-off run, with the
 other level's from its own release run, into ``build/eco/NAME/flat``. None
 of these targets starts the layout flow: a missing input stops them with the
 name of the target that makes it.
+
+Release 2.4: clock transitions within the limit
+-----------------------------------------------
+
+Release 2.4 is release 2.3 with every clock pin of both levels within the
+SDC's 0.2 ns transition limit on clock paths. Releases 2.0 to 2.3 break it
+at 14 pins of the tile's clock tree, 12 of them register clock pins (up to
+0.2063 ns at the slow corner, in both modes), and releases 2.2 and 2.3 also at 4 branch inputs on
+the top's trunk (up to 0.2012 ns), as ``make slew-check`` finds on their
+sign-off parasitics (run 056). The sign-off command's electrical check does
+not report that limit. In release 2.4 the worst clock pin is at 0.175 ns in
+the tile and 0.185 ns at the top, and 0.194 ns at the top with the fill
+extracted as grounded metal (run 056).
+
+The RTL, the constraints, the outline, the pins (the abstract compare with
+release 1.3 passes), the supply grid, the SRAMs' places, the fill's
+setback and the port budgets in ns are release 2.3's. The layouts are new:
+
+- The tile is release 2.3's but for three clock leaf buffers made one size
+  stronger and seven nets routed again (DEF
+  3bec4b8b3354a94bef83eb10649ffeae, GDS 57bd795ea0ab695538da41447dc6af93).
+- The top was laid out again from synthesis, which reads the tile's new
+  timing view, and its own clock slew repair made 21 clock drivers
+  stronger, the trunk's root buffer among them (DEF
+  a18adecec99114df341af96bacb838e6, GDS 4300593037a3eb9a782f44bb20edb502).
+
+The top's spare groups are complete, but they leave the collector's entry
+register ``g_tile[0].g_entry[1].data_held[11]`` 565.8 um from the nearest
+group, 5.8 um beyond the reach of 560 um that the specification's Spare cells
+section gives (run 056). A metal-only change that takes a spare cell for
+that register has that much more wire to allow for.
+
+Every view changes and must be replaced together: the GDS, the Liberty
+models, the netlist, the SPEF and the SDC files, whose port budgets are
+written as numbers from the block's clock latency. The LEF keeps release
+2.3's outline and pins. The clock reaches the top's registers earlier than
+in release 2.3, since the stronger trunk and branch drivers were added
+after the tree was balanced:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (run 056 against 052 and 055)
+     - Release 2.3
+     - Release 2.4
+     - Change
+   * - Clock latency, mean arrival at the top's registers, slow (ns)
+     - 3.278
+     - 3.173
+     - -0.105
+   * - The same, typical and fast (ns)
+     - 2.027, 1.318
+     - 1.969, 1.289
+     - -0.058, -0.029
+   * - Tiles' ``clk`` pins, slow (ns)
+     - 1.870 to 1.886
+     - 1.804 to 1.833
+     - up to -0.066
+   * - Flat skew, without and with fill (ns)
+     - 0.611, 0.628
+     - 0.595, 0.597
+     - -0.016, -0.031
+   * - Top setup / hold slack, sign-off (ns)
+     - +0.217 / +0.075
+     - +0.312 / +0.044
+     - +0.095 / -0.031
+   * - Flat setup / hold, with fill (ns)
+     - +0.008 / +0.045
+     - +0.195 / +0.058
+     - +0.187 / +0.013
+   * - Power, full / quarter / idle load (mW)
+     - 147.346 / 45.982 / 3.067
+     - 147.515 / 46.096 / 3.139
+     - +0.169 / +0.114 / +0.072
 
 Release 2.3: the design's checks in scan test
 ---------------------------------------------

@@ -978,6 +978,22 @@ Timed at the slow corner on their sign-off parasitics, the 1.0 layouts broke
 the limits on 155 nets at the top, a few of them clock nets of the top's
 ungated register group, and on 13 nets in the tile.
 
+The trees are sized on estimated wires, and the farthest loads of a clock net
+can end over 0.2 ns once the wires are routed and extracted. Each level's
+routed database therefore goes through a clock slew repair: the wires are
+extracted and scaled as sign-off scales the slow corner (capacitance times
+1.12), the driver of every clock net with a load over 0.19 ns becomes one
+size stronger, only the changed cells are legalized, and their nets are
+routed again, until no clock net is over. The flow's extraction reads the
+clock slews a little above sign-off's (0.213 against 0.206 ns on the same
+tile net, run 056), so 0.19 ns there leaves room. The sign-off command's
+electrical check does not report the SDC's limit on clock paths, so ``make
+slew-check`` checks both limits at each level, in both modes and at all
+corners on sign-off's parasitics, and ``make fill-slew-check`` at the slow
+corner with the fill. Releases 2.0 to 2.3 break the clock limit at 14 pins
+of the tile's clock tree (up to 0.2063 ns), and releases 2.2 and 2.3 also at 4 of
+the top's (up to 0.2012 ns) (run 056).
+
 Floorplan
 ---------
 
@@ -1063,8 +1079,10 @@ have a branch of their own.
 
 Inside the tile the tree builder aims at the clock transition limit, with
 clusters of up to 8 sinks within 120 um. Behind the tree, each buffer ahead
-of the gates takes the smallest size that keeps its edge within the limit
-while the gates and ungated registers behind it move together within 0.1 ns.
+of the gates takes the smallest size that keeps its edge within the limit,
+on estimated wires, while the gates and ungated registers behind it move
+together within 0.1 ns. The routed tile's clock slew repair (see Transition
+limits) then strengthens any driver whose net ends over 0.19 ns.
 
 The insertion budget is stated before the 5% late derate: 2.1 ns from the
 clock port to a tile's ``clk`` pin and 2.0 ns inside the tile, which is

@@ -590,3 +590,13 @@ the adjusted capacity. Area is standard-cell area.
      - 0 / 0, density passes
      - 443,984 / 465,363
      - release 2.3, 2.2's layouts
+   * - 056
+     - both
+     - release 2.4
+     - +0.826 / +0.312
+     - 0 / 0
+     - +0.028 / +0.044
+     -
+     - 0 / 0, density passes
+     - 443,989 / 470,915
+     - release 2.4, clock slew repair

@@ -53,9 +53,11 @@ PNR_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dll* sg13g2_dlh* \
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 120
 CTS_MAX_SKEW := 0.15
-# Buffers ahead of the gates are made smaller after the tree, within the clock
-# transition limit and as long as the gates and ungated registers behind them
-# move together within this spread (ns). At 0.25 the tile missed hold by 0.03 ns.
+# Buffers ahead of the gates are made smaller after the tree, while their own
+# output slew on estimated wires stays within the aim and the gates and ungated
+# registers behind them move together within this spread (ns). At 0.25 the tile
+# missed hold by 0.03 ns. Routed, the farthest loads can end above the aim, and
+# the clock slew repair (CLOCK_SLEW_TARGET) strengthens their drivers.
 CLOCK_SLEW_AIM := 0.2
 CLOCK_AHEAD_SPREAD := 0.1
 # No gate or register ends more than this much later. The tile's clock latency
